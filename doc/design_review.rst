@@ -1,0 +1,183 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it and recomputing its budgets. Each
+row is a fault shown by a failing case. Rows R1 to R17 come from that review,
+and S1 to S5 from a second review of the specification's resets, relock and
+scheduling. The fixes are in the plan and the interface specification, and any
+later change to the architecture is reviewed the same way.
+
+Bench runs are named by their plusargs, such as ``test=errors``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Output 7 is granted to input 1 and then to input 5 in the next epoch. If
+       input 1's path has one more register, its word 15 and input 5's word 0
+       reach output 7 on the same edge, one is lost, and the egress pairs words
+       of two cells.
+     - serious
+     - All departure-to-egress paths have the same register depth, and each
+       output's select switches when the new cell's word 0 arrives.
+     - ``test=backtoback``
+   * - R2
+     - A departure and a drop at the VOQ limit free two slots in the same cycle
+       and only one ``in_credit`` pulse is sent. The link layer loses a credit
+       each time until the port stalls with an empty buffer.
+     - serious
+     - The free list takes two returns a cycle, and a pending-credit counter
+       sends one pulse a cycle.
+     - ``test=errors``
+   * - R3
+     - Drop counters on ``clk_axi`` see only the drops launched on one parity
+       of ``clk_core``. Ten drops 16 cycles apart read as 10 or 0.
+     - serious
+     - The counters run on ``clk_core`` and are read over a timed path.
+     - ``test=errors``
+   * - R4
+     - The wavefront is maximal, not maximum. Requests (0, 0), (0, 1) and (1,
+       1) with the priority on diagonal 1 get one grant where two were
+       possible, so uniform random traffic stays below line rate and cannot
+       show 435 Gb/s.
+     - serious
+     - Throughput is measured on the (i + k) mod 16 workload, and the uniform
+       figure is recorded as expected behaviour.
+     - ``test=workload``, ``test=uniform``, model check
+   * - R5
+     - Latency was counted from edge to edge, one less than a count at the
+       pins, and left no spare cycle for added registers.
+     - minor
+     - Latency is defined at the pins, 34 cycles at worst with four stages
+       spare.
+     - ``test=latency``
+   * - R6
+     - If the divider takes the core reset, setting ``CTRL.SOFT_RESET`` stops
+       ``clk_axi`` before the write response, and the bit cannot be cleared.
+     - serious
+     - The divider has its own synchronizer on ``rst_n`` and ``pll_ready``.
+     - ``test=softreset``, four-state reset simulation
+   * - R7
+     - Scanned sequencer flops toggle the PLL's reset and control pins in each
+       shift cycle, and a relock loads new controls while the PLL is in reset.
+     - serious
+     - Controls are loaded one reference cycle before the PLL reset and held
+       until after it. In test mode the PLL is held in reset and its driving
+       flops are off the chains.
+     - ``test=relock``, ``test=testmode`` (PLL model assertion), scan shift
+       simulation
+   * - R8
+     - The relock resets the AXI slave while the write response is pending, and
+       the same reset clears the toggle, and a second relock follows.
+       ``rst_axi_n`` alone also relocks the PLL.
+     - serious
+     - ``PLL_CFG`` and the toggle are reset by ``rst_n`` only, and the toggle
+       is passed on only after the responses are taken.
+     - ``test=relock``, ``test=axireset``
+   * - R9
+     - A 21-word cell is dropped at word 15 with a credit, and words 16 to 20
+       return another one that was never spent. The link layer then holds more
+       credits than slots.
+     - serious
+     - A credit returns exactly when a slot returns to the free list.
+     - ``test=errors``
+   * - R10
+     - With the VOQ limit at ``CELLS``, one output whose credits are withheld
+       takes all slots of all ports and all outputs stop.
+     - minor
+     - The VOQ limit defaults to ``CELLS`` - 16.
+     - ``test=stall``
+   * - R11
+     - The PLL's signal pins are on the inner edge of its halo, and a ban on
+       signal routing across the halo leaves ``clk_out`` unroutable.
+     - serious
+     - Routing is blocked over the PLL on M1 to M7, the halo is free of cells,
+       and only the PLL's nets cross it.
+     - floorplan check script, keep-out measurement on the routed top
+   * - R12
+     - M7 is vertical in ASAP7, and an RVT trunk on M6 takes about 330 ps
+       against a 250 ps share, which puts the PLL-to-flop delay at about 630 ps
+       against 595.
+     - serious
+     - An M6 trunk with a non-default rule and low-Vt buffers at both levels,
+       with shares of 290 ps and 270 ps.
+     - first clock tree, flat insertion-delay script
+   * - R13
+     - An egress branch 100 ps late is inside the skew limit but leaves ports
+       12 to 15 75 ps from the mean, and a row balanced at SS opens by about 40
+       ps at FF.
+     - serious
+     - Each interface's port registers are held within 25 ps of their mean at
+       SS and FF, and the egress row is fed from the middle of the trunk.
+     - sign-off clocks check and port-skew script
+   * - R14
+     - With 1% of the IR limit inside a partition and 2% at the top, the top
+       was estimated at 2.4% while a partition used a fifth of its share.
+     - serious, estimate
+     - The split is 0.5% and 2.5%, with source points under each bump pad, and
+       ``VDDA`` is held to 2% by a check of ours.
+     - sign-off ir and VDDA check
+   * - R15
+     - ``CELLS`` was to be set from the synthesized count, but the 118,000
+       cells are counted as placed, with 15,000 to 30,000 cells of hold
+       buffers, trees and scan.
+     - minor
+     - Cells are counted at synthesis and at the first placement, and ``CELLS``
+       is set for the placed total.
+     - first placement of both levels
+   * - R16
+     - In R0 and MY the SRAM's ``rd_out`` is below ``wd_in``, and with ingress
+       to the south 532 wires cross each logic column.
+     - minor
+     - The SRAM pairs are placed in R180 and MX.
+     - floorplan check script, first placement of both levels
+   * - R17
+     - 80 + 4 x 115 + 3 x 12 is 576 um, not 575.
+     - minor
+     - The die is 576 x 230 um until the outline is fixed at RTL freeze.
+     - floorplan check script
+   * - S1
+     - A staged setting at which the PLL never locks stops ``clk_axi``, and
+       ``rst_n`` cannot clear the staged setting or the toggle, so the plane
+       stays down for good.
+     - serious
+     - ``PLL_CFG`` and the toggle are unscanned flops cleared asynchronously by
+       ``rst_n``.
+     - ``test=rstn``
+   * - S2
+     - With plain rotation, an output that is ready every second epoch is
+       always won by the same eight inputs, and the other eight starve.
+     - serious
+     - An LFSR offset is added to the priority diagonal and renewed every 16
+       epochs.
+     - ``test=stall`` (drains of 1/2 to 1/16), model check
+   * - S3
+     - A relock resets the AXI slave under a read that was already accepted,
+       and under write data accepted ahead of its address.
+     - serious
+     - After the relock write the slave holds ``axi_awready``, ``axi_wready``
+       and ``axi_arready`` low and passes the toggle only when all accepted
+       transactions have completed.
+     - ``test=relock``
+   * - S4
+     - A reset asserts asynchronously into synchronous-reset flops whose
+       outputs feed running logic, and the divider's reset can cut a runt pulse
+       on ``axi_clk``.
+     - serious
+     - Two clocked flops follow each synchronizer, and all synchronous resets,
+       the divider's included, come from the last of them.
+     - ``test=softreset``, ``test=axireset``, ``test=rstn``, crossings check
+   * - S5
+     - In test mode the PLL is held in reset, and ``pll_ready`` keeps the
+       functional resets asserted and scan capture reads reset values.
+     - serious
+     - In test mode the reset of each domain is ``rst_n`` alone.
+     - ``test=testmode``, capture cycle in the scan shift simulation

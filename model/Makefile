@@ -1,0 +1,9 @@
+# Reference model
+
+check:
+	python3 louvar_model.py --check
+
+report:
+	python3 louvar_model.py --report
+
+.PHONY: check report
