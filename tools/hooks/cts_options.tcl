@@ -1,0 +1,2 @@
+# The router's tree builder spends skew on timing unless it is bounded.
+lappend ::cts_options -max_skew $::clock_max_skew

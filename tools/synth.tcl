@@ -1,0 +1,72 @@
+# Synthesis of one level, set up by tools.mk through the environment (see README.rst)
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    if {$default eq ""} { error "synth.tcl: $name is not set" }
+    return $default
+}
+
+set top [setting TOP]
+set file_list [setting FILES]
+set sdc [setting SDC]
+set out [setting OUT]
+set blackboxes [setting BLACKBOXES none]
+set macro_libs [setting MACRO_LIBS none]
+set flavours [setting SYNTH_VT "RVT LVT"]
+file mkdir $out
+
+set_thread_count 4
+
+# Slow corner libraries
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libs {}
+lappend libs $lib_dir/asap7sc7p5t_SEQ_[lindex $flavours 0]_SS_nldm_220123.lib
+foreach flavour $flavours {
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+}
+read_liberty {*}$libs
+if {$macro_libs ne "none"} {
+    read_liberty {*}$macro_libs
+}
+
+# Cells kept out of the netlist
+# Only DFFHQNx1 to x3 have scan twins (SDFHx1 to x3), so every other flop, latch and scan cell is barred.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+set primary [string map {VT ""} [lindex $flavours 0]]
+set_tie_cells -high [list TIEHIx1_ASAP7_75t_$primary H] -low [list TIELOx1_ASAP7_75t_$primary L]
+
+# Registers as written
+# Until the outline is frozen every register keeps its name and value, so that sign-off pairs them with the RTL.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Sources
+set files {}
+set channel [open $file_list]
+foreach line [split [read $channel] "\n"] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line ne ""} { lappend files $line }
+}
+close $channel
+set options [list -top $top]
+if {$blackboxes ne "none"} {
+    foreach box $blackboxes { lappend options -blackbox $box }
+}
+read_rtl {*}$options {*}$files
+if {[info exists ::env(RESETS)] && $::env(RESETS) ne ""} {
+    set_reset_inputs $::env(RESETS)
+}
+
+if {![info exists ::env(SIGNOFF_MODE)]} { set ::env(SIGNOFF_MODE) func }
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/stages
+
+write_netlist $out/synth.v
+report_results > $out/synth_results.txt
+report_cell_usage > $out/synth_cells.txt
+report_checks -path_count 20 > $out/synth_paths.txt
