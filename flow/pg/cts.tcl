@@ -1,0 +1,112 @@
+# Port group clock tree, then setup and hold repair on the propagated clock
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/pg/settings.tcl
+
+read_stage 4_place
+set_dont_use $dont_use_cells
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# flops. They are taken off the clock net here and joined to the tree afterwards, one level
+# above the leaves: a leaf that also drove an SRAM pin gave its flops slow edges, and the
+# earlier clock eases hold at the SRAM's inputs, whose hold time is long.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
+}
+
+# Clock trunk
+# The clock enters at the middle of the north edge, and a tree rooted there clocked the south
+# half up to 30 ps late once routed. Two trunk buffers, one in the middle of each logic
+# column, root the trees of the west and east halves at the same distance from every corner.
+set clock_net [[$block findBTerm clk] getNet]
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set srams_by_x [lsort -integer -index 0 [lmap sram $srams { list [[$sram getBBox] xMin] $sram }]]
+set columns {}
+foreach {west east} [lmap pair $srams_by_x {lindex $pair 1}] {
+    lappend columns [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+}
+set trunk_nets {}
+set trunk_names {}
+foreach side {west east} column_x $columns {
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clock_trunk_buffer_$side]
+    set net [odb::dbNet_create $block clock_trunk_$side]
+    $net setSigType CLOCK
+    [$trunk findITerm Y] connect $net
+    $trunk setLocation [expr {int($column_x)}] [expr {int($middle_y)}]
+    $trunk setPlacementStatus PLACED
+    dict set trunk_nets $side $net
+    lappend trunk_names clock_trunk_$side
+}
+foreach iterm [$clock_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    $iterm disconnect
+    $iterm connect [dict get $trunk_nets [expr {$x < $middle_x ? "west" : "east"}]]
+}
+foreach side {west east} {
+    [[$block findInst clock_trunk_buffer_$side] findITerm A] connect $clock_net
+}
+detailed_placement
+
+set cts_options {}
+flow_hook cts_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $trunk_names \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$cts_options
+
+foreach sram $srams {
+    lassign [[$sram findITerm clk] getAvgXY] found x y
+    set nearest ""
+    set distance inf
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![string match BUF*_ASAP7_75t_SL [[[$driver getInst] getMaster] getName]]} continue
+        set leaf 0
+        foreach load [$net getITerms] {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+                set leaf 1
+                break
+            }
+        }
+        if {!$leaf} continue
+        lassign [[$driver getInst] getLocation] bx by
+        set gap [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$gap < $distance} {
+            set distance $gap
+            set nearest [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    if {$nearest eq ""} { error "cts: no branch of the register tree near [$sram getName]" }
+    [$sram findITerm clk] connect $nearest
+    puts "cts: [$sram getName] clocked from [$nearest getName]"
+}
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+flow_hook after_sdc
+set_dont_use *_ASAP7_75t_SL
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+check_macros
+check_supplies
+check_constraints
+report_stage 5_cts
+write_stage 5_cts

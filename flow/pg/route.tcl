@@ -1,0 +1,33 @@
+# Port group routing: global route, repair on its wires, detailed route
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/pg/settings.tcl
+
+read_stage 5_cts
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Global route
+global_route -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+
+# Detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
+    -output_drc $block_dir/reports/6_route_drc.rpt -verbose 0
+estimate_parasitics -global_routing
+
+check_macros
+check_supplies
+check_constraints
+report_stage 6_route
+write_stage 6_route
