@@ -1,8 +1,8 @@
 // Crossbar between the port groups and the egress FIFOs. Each input word is
-// registered at the top's edge, passes one 16:1 select and is registered again
-// beside its egress FIFO, so every path has the same two stages. The select of
-// an output is loaded at the end of phase 9, in the cycle before word 0 of the
-// newly granted cell leaves the input register.
+// registered at the top's edge, passes one 16:1 select into a select register,
+// and is registered once more beside its egress FIFO, so every path has the same
+// three stages. The select of an output is loaded at the end of phase 9, in the
+// cycle before word 0 of the newly granted cell leaves the input register.
 
 module xbar (
   input  logic              clk,
@@ -50,20 +50,39 @@ module xbar (
     end
   end
 
+  logic [15:0]       selected_valid;
+  logic [15:0][31:0] selected_data;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      word_valid <= '0;
+      selected_valid <= '0;
     end else begin
       for (int output_index = 0; output_index < 16; output_index++) begin
-        word_valid[output_index] <= select_valid[output_index] & stage_valid[select_input[output_index]];
+        selected_valid[output_index] <= select_valid[output_index] & stage_valid[select_input[output_index]];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int output_index = 0; output_index < 16; output_index++) begin
-      word_data[output_index] <= stage_data[select_input[output_index]];
+      selected_data[output_index] <= stage_data[select_input[output_index]];
     end
+  end
+
+  // Output registers beside the egress FIFOs
+  // The select register sits where the inputs of an output converge, and the
+  // wire from there to the egress row gets a cycle of its own, because a single
+  // stage over up to 500 um of crossbar missed the clock by 169 ps after routing.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= '0;
+    end else begin
+      word_valid <= selected_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_data <= selected_data;
   end
 
 endmodule

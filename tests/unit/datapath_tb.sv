@@ -255,7 +255,7 @@ module datapath_tb;
                 if (cycle - arrival_rise[dst][0] + 2 > latency_max) begin
                   latency_max = cycle - arrival_rise[dst][0] + 2;
                 end
-                check(cycle - grant_cycle[dst][0] == 10, $sformatf("grant to egress %0d cycles", cycle - grant_cycle[dst][0]));
+                check(cycle - grant_cycle[dst][0] == 11, $sformatf("grant to egress %0d cycles", cycle - grant_cycle[dst][0]));
               end
             end
             if (out_word[dst] == 15) begin
@@ -477,8 +477,8 @@ module datapath_tb;
     end
     measure_latency = 1'b0;
     $display("latency port to port: %0d to %0d cycles", latency_min, latency_max);
-    check(latency_min == 18, $sformatf("best latency %0d", latency_min));
-    check(latency_max == 33, $sformatf("worst latency %0d", latency_max));
+    check(latency_min == 19, $sformatf("best latency %0d", latency_min));
+    check(latency_max == 34, $sformatf("worst latency %0d", latency_max));
 
     // Full load, input i sends its k-th cell to output (i + k) mod 16
     for (int k = 0; k < 96; k++) begin
