@@ -2,12 +2,17 @@
 """Epoch-level reference model of the Louvar-SCH switch plane."""
 
 import argparse
+import pathlib
 import random
+import re
 import sys
 from collections import deque
 
+# Buffered cells per port, as the RTL package sets it
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "louvar_pkg.sv"
+CELLS = int(re.search(r"localparam int CELLS = (\d+);", PACKAGE.read_text())[1])
+
 PORTS = 16
-CELLS = 64
 EG_CELLS = 16
 LFSR_SEED = 0xACE1
 PLANE_GBPS = PORTS * 32 * 0.85
