@@ -1,0 +1,91 @@
+# The project's own checks on the final databases of both levels
+
+.PHONY: own-checks check-flat check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_MACRO_LEFS = $(TOP_REGFILE_LEF) $(PG_MACRO_LEFS) macros/louvar_pll/louvar_pll.lef
+CHECK_MACRO_LIBS = $(TOP_REGFILE_LIB) $(PG_MACRO_LIBS) macros/louvar_pll/louvar_pll_CORNER.lib
+CHECK_FINAL = $(PG)/7_final.v $(PG)/7_final.spef $(TOP)/7_final.v $(TOP)/7_final.spef
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP) PG_DIR=$(PG) SDC_FILE=$(TOP_SDC) \
+  MACRO_LEFS="$(CHECK_MACRO_LEFS)" MACRO_LIBS="$(CHECK_MACRO_LIBS)"
+
+own-checks:
+	status=0; \
+	for check in check-flat check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Flat timing of both levels, one session for each mode and corner
+check-flat: $(CHECK_FINAL)
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for session in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  $(call layout,flow/checks/flat_session.tcl,$(CHECKS_DIR)/flat_$${mode}_$${corner}.log,\
+	    $(CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECKS=slack) || status=1; \
+	  grep -h "^FIGURE\|^FAIL\|^FLAT" $(CHECKS_DIR)/flat_$${mode}_$${corner}.log.out; \
+	done; \
+	test $$status -eq 0 && echo "CHECK FLAT TIMING PASS" || { echo "CHECK FLAT TIMING FAIL"; exit 1; }
+
+# Insertion delay, skew and port-register skew, in flat sessions of the functional mode
+check-clocks: $(CHECK_FINAL)
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  $(call layout,flow/checks/flat_session.tcl,$(CHECKS_DIR)/clocks_$${corner}.log,\
+	    $(CHECK_ENV) CHECK_MODE=func CHECK_CORNER=$$corner CHECKS=clocks) || status=1; \
+	  grep -h "^FIGURE\|^FAIL\|^FLAT\|^note\|^  " $(CHECKS_DIR)/clocks_$${corner}.log.out; \
+	done; \
+	test $$status -eq 0 && echo "CHECK CLOCKS PASS" || { echo "CHECK CLOCKS FAIL"; exit 1; }
+
+# SLVT share over both levels
+check-slvt: $(PG)/7_final.v $(TOP)/7_final.v
+	$(PYTHON) scripts/check_slvt.py --top $(TOP)/7_final.v --partition $(PG)/7_final.v
+
+# Partition utilization and the channels between partitions
+check-partitions: $(PG)/7_final.def $(TOP)/7_final.def
+	$(PYTHON) scripts/check_partitions.py --top-def $(TOP)/7_final.def --partition-def $(PG)/7_final.def \
+	  --partition-lef $(PG_VIEWS)/louvar_pg.lef --macro-lefs $(CHECK_MACRO_LEFS)
+
+# Four-state reset of the top's RTL
+include tools/simulate.mk
+
+RESET_X_FILES = rtl/louvar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+  $(sort $(wildcard rtl/pg/*.sv)) macros/louvar_pll/louvar_pll_model.sv macros/sram/fakeram_256x128.v \
+  macros/sram/fakeregfile_128x64.v flow/checks/reset_x_tb.sv
+
+check-reset-x: $(RESET_X_FILES)
+	mkdir -p $(CHECKS_DIR)
+	printf '%s\n' $(RESET_X_FILES) > $(CHECKS_DIR)/reset_x.f
+	$(call simulate,$(CHECKS_DIR)/reset_x.f,reset_x_tb,$(CHECKS_DIR)/reset_x.log)
+
+# Shift through every chain of the routed netlists. The kit models RVT cells only, so the LVT
+# and SLVT models are renamed copies, and fill, decap and tap cells get empty modules.
+SCAN_DIR := $(CHECKS_DIR)/scan
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+check-scan: $(PG)/7_final.v $(TOP)/7_final.v flow/checks/scan_shift_tb.sv
+	mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_chains.py --top $(TOP)/7_final.v --partition $(PG)/7_final.v --out $(SCAN_DIR)/chains.svh
+	for model in $(CELL_MODELS); do \
+	  cp $$model $(SCAN_DIR)/; \
+	  for flavour in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(SCAN_DIR)/$$(basename $$model .v)_$$flavour.v; \
+	  done; \
+	done
+	grep -ohE "^\s+(FILLER|DECAP|TAPCELL)\w+" $(PG)/7_final.v $(TOP)/7_final.v | sort -u \
+	  | awk '{ print "module " $$1 "; endmodule" }' > $(SCAN_DIR)/physical.v
+	ls $(SCAN_DIR)/asap7sc7p5t_*.v > $(SCAN_DIR)/scan.f
+	printf '%s\n' $(SCAN_DIR)/physical.v macros/sram/fakeram_256x128.v macros/sram/fakeregfile_128x64.v \
+	  macros/louvar_pll/louvar_pll_model.sv $(PG)/7_final.v $(TOP)/7_final.v +incdir+$(SCAN_DIR) \
+	  flow/checks/scan_shift_tb.sv >> $(SCAN_DIR)/scan.f
+	$(call simulate_netlist,$(SCAN_DIR)/scan.f,scan_shift_tb,$(SCAN_DIR)/scan.log)
+
+# Drop on the PLL supply from the top's sign-off run, and its isolation from the core grid
+SIGNOFF_IR := $(BUILD)/signoff/louvar_sch/ir
+
+check-vdda:
+	$(PYTHON) scripts/check_vdda.py --ir-dir $(SIGNOFF_IR) --net VDDA
+	$(OPENROAD) -python -exit scripts/check_pll_keepout.py --def $(TOP)/7_final.def \
+	  --lef $(TOP_KIT_LEFS) $(TOP_MACRO_LEFS)

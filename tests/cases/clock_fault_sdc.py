@@ -1,0 +1,19 @@
+#!/usr/bin/env python3
+"""Writes a copy of the top's constraints with a faster core clock or a late PLL output, for the flat checks."""
+import argparse
+
+parser = argparse.ArgumentParser()
+parser.add_argument("sdc")
+parser.add_argument("out")
+parser.add_argument("--period", type=float, help="clk_core period in ps")
+parser.add_argument("--late", type=float, help="source latency added to clk_core and clk_axi, in ps")
+args = parser.parse_args()
+
+text = open(args.sdc).read()
+if args.period:
+    line = "create_clock -name clk_core -period 1176 [get_pins u_pll/clk_out]"
+    assert text.count(line) == 1, "the clk_core definition has changed; update this case"
+    text = text.replace(line, line.replace("1176", f"{args.period:g}"))
+if args.late:
+    text += f"\nif {{$mode eq \"func\"}} {{\n    set_clock_latency -source {args.late:g} [get_clocks {{clk_core clk_axi}}]\n}}\n"
+open(args.out, "w").write(text)
