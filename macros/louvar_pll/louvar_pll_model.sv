@@ -22,6 +22,7 @@ module louvar_pll (
   int unsigned high_ps = 0;
   logic phase = 1'b0;
   logic [13:0] held_controls;
+  logic held_valid = 1'b0;
 
   function automatic bit setting_valid(input logic [3:0] divider, input logic [7:0] feedback);
     int unsigned vco_khz;
@@ -81,14 +82,21 @@ module louvar_pll (
 
   assign clk_out = phase & lock;
 
-  // Controls must be static while the PLL is in reset
+  // Controls must be static while the PLL is in reset. A reset that is already
+  // high when simulation starts (a netlist run from a random or all-ones state)
+  // has no reference until it has been entered once.
   always @(posedge reset) begin
     held_controls <= {refdiv, fbdiv, bandwidth};
+    held_valid <= !$isunknown({refdiv, fbdiv, bandwidth});
+  end
+
+  always @(negedge reset) begin
+    held_valid <= 1'b0;
   end
 
   always @(refdiv or fbdiv or bandwidth) begin
     #0;
-    if (reset === 1'b1 && {refdiv, fbdiv, bandwidth} !== held_controls) begin
+    if (reset === 1'b1 && held_valid && {refdiv, fbdiv, bandwidth} !== held_controls) begin
       $error("louvar_pll: controls changed while reset is high (refdiv %0d, fbdiv %0d, bandwidth %0d)", refdiv, fbdiv, bandwidth);
     end
   end
