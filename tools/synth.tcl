@@ -34,7 +34,9 @@ if {$macro_libs ne "none"} {
 
 # Cells kept out of the netlist
 # Only DFFHQNx1 to x3 have scan twins (SDFHx1 to x3), so every other flop, latch and scan cell is barred.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+# DFFASRHQN stays free for the few registers that the RTL clears asynchronously (the reset synchronizers
+# and the PLL's controls), which are kept off the scan chains anyway.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG*}
 set primary [string map {VT ""} [lindex $flavours 0]]
 set_tie_cells -high [list TIEHIx1_ASAP7_75t_$primary H] -low [list TIELOx1_ASAP7_75t_$primary L]
 
