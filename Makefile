@@ -98,7 +98,7 @@ check-floorplan-pg: $(PG)/4_place.odb
 	  --chains $(PG)/scan_chains.txt
 
 early-pg: $(PG)/4_place.odb
-	$(SIGNOFF) run signoff/louvar_pg.toml --early $(PG)/4_place.def
+	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS) --early $(PG)/4_place.def
 
 # Top level
 
@@ -107,31 +107,35 @@ early-pg: $(PG)/4_place.odb
 # Project
 
 # Checks of the project's own that sign-off needs, added to by each level
-SIGNOFF_CHECKS += check-floorplan-pg
+SIGNOFF_CHECKS += check-floorplan-pg own-checks
+include flow/checks.mk
+
+# Report folders of the functional runs
+CI_OUT := $(BUILD)/ci
 
 model:
 	$(PYTHON) model/louvar_model.py --check --report
 
 bench:
-	$(SIGNOFF) run signoff/louvar_sch.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/bench
 
 ci:
 	$(PYTHON) model/louvar_model.py --check
-	$(SIGNOFF) run signoff/louvar_pg.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/louvar_sch.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_pg
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_sch
 	$(MAKE) place-pg
 	$(MAKE) equivalence-pg
 	$(MAKE) early-pg
 	$(MAKE) check-floorplan-pg
 	$(MAKE) synth-top
-	$(SIGNOFF) run signoff/louvar_sch.toml --early $(BUILD)/louvar_sch/synth/synth.v
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --early $(BUILD)/louvar_sch/synth/synth.v
 
 signoff:
 	$(MAKE) finish-pg
-	$(SIGNOFF) run signoff/louvar_pg.toml
+	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS)
 	$(MAKE) finish-top
-	$(SIGNOFF) run signoff/louvar_sch.toml
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS)
 	$(MAKE) $(SIGNOFF_CHECKS)
 
 clean:
-	rm -rf $(PG) $(BUILD)/louvar_sch $(BUILD)/signoff
+	rm -rf $(PG) $(BUILD)/louvar_sch $(BUILD)/signoff $(CI_OUT)

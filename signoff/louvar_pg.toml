@@ -10,6 +10,17 @@ gds = "build/louvar_pg/7_final.gds"
 name = "fakeram_256x128"
 model = ["macros/sram/fakeram_256x128.v"]
 
+# Macros of the top, which the bench around the partition needs
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/sram/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "louvar_pll"
+lef = "macros/louvar_pll/louvar_pll.lef"
+lib = { slow = "macros/louvar_pll/louvar_pll_ss.lib", typical = "macros/louvar_pll/louvar_pll_tt.lib", fast = "macros/louvar_pll/louvar_pll_ff.lib" }
+model = ["macros/louvar_pll/louvar_pll_model.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/louvar_pg.sdc"]
