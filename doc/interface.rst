@@ -556,8 +556,11 @@ example, a ``VOQ_LIMIT`` of 4 is back at ``CELLS`` - 16, and
 The write that sets ``CTRL.SOFT_RESET`` gets its B response as usual, because
 ``clk_axi`` keeps running during a soft reset.
 
-While ``rst_n`` is low, ``link_clk`` and ``axi_clk`` run at the default
-setting. During a relock they stop while the PLL is in reset and run at the new
+While ``rst_n`` is low, ``link_clk`` runs at the default setting once the
+PLL has locked, so that the clocked resets act. ``axi_clk`` stops low about
+eight ``link_clk`` cycles after ``rst_n`` falls, because the divide-by-2 is
+held in reset with the rest of the plane, and it starts again when the PLL
+is ready after ``rst_n`` rises. During a relock they stop while the PLL is in reset and run at the new
 frequency only once the PLL has locked. After each reset, a request in the
 first cycle in which its ready is high again is accepted as usual.
 

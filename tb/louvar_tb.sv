@@ -439,6 +439,16 @@ module louvar_tb;
     scoreboard.check(wrong == 0, $sformatf("%s: every ingress link holds CELLS (%0d) credits when idle", what, cells));
   endtask
 
+  // Every cell queued has been sent and no link holds a credit
+  function automatic bit ports_full();
+    bit full;
+    full = ingress.idle();
+    for (int p = 0; p < ports; p++) begin
+      full &= ingress.credits[p] == 0;
+    end
+    return full;
+  endfunction
+
   // Drops counted by the plane against those the bench caused
   task automatic check_drops_now(string what);
     logic [31:0] data;
@@ -801,16 +811,18 @@ module louvar_tb;
     bit filled;
     longint limit;
 
-    // Inputs 0 to 7, then 8 to 15, stream to outputs 8 to 15 with random
-    // gaps, so that cells join their VOQ in every cycle of the epoch, also
-    // as it is granted. The VOQ limit is tested on these VOQs below.
-    for (int half = 0; half < 2; half++) begin
-      for (int k = 0; k < 32; k++) begin
-        for (int p = 8 * half; p < 8 * half + 8; p++) begin
-          void'(ingress.push(p, 8 + p % 8, NORMAL, GOOD, int'(random_next() % 4)));
+    // Every input streams to one output, in 16 rounds of one permutation
+    // each, so that every VOQ of every port carries a stream. One idle cycle
+    // between cells moves each cell's end one cycle later in the epoch, so
+    // over 17 cells some cell joins its VOQ in the cycle in which the cell
+    // ahead of it is granted.
+    for (int r = 0; r < ports; r++) begin
+      for (int k = 0; k < 17; k++) begin
+        for (int p = 0; p < ports; p++) begin
+          void'(ingress.push(p, (p + r) % PORTS, NORMAL, GOOD, 1));
         end
       end
-      drain(2000, "streams");
+      drain(2000, $sformatf("streams of round %0d", r));
     end
 
     // Malformed cells between good ones, twice with other gaps
@@ -863,9 +875,47 @@ module louvar_tb;
     drain(3000, "VOQ limit");
     check_credits("VOQ limit");
 
+    // Drops among held cells, with the outputs off. Every port takes CELLS
+    // good cells with a short or long cell to drop after every second one,
+    // in two passes that start one good cell apart, so that drops meet the
+    // port at every fill level from empty to full. A slot that a drop frees
+    // twice or not at all shows as a lost, duplicated or corrupted cell, a
+    // wrong DROP count or a missing credit.
+    reg_write(VOQ_LIMIT, 32'd127);
+    reg_write(OUT_ENABLE, 32'h0000);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < ports; p++) begin
+        int left;
+        left = cells;
+        if (pass == 1) begin
+          void'(ingress.push(p, (p + 11) % PORTS, NORMAL, GOOD));
+          left--;
+        end
+        while (left > 0) begin
+          void'(ingress.push(p, (p + 11) % PORTS, left % 4 < 2 ? SHORT : LONG, DROPPED));
+          for (int k = 0; k < 2 && left > 0; k++) begin
+            void'(ingress.push(p, (p + 11) % PORTS, NORMAL, GOOD));
+            left--;
+          end
+        end
+      end
+      limit = cycle + 40 * cells + 400;
+      filled = 0;
+      while (!filled && cycle < limit) begin
+        @(negedge link_clk);
+        filled = ports_full();
+      end
+      scoreboard.check(filled, $sformatf("pass %0d: every port took %0d good cells among drops", pass, cells));
+      check_drops($sformatf("drops among held cells, pass %0d", pass));
+      reg_write(OUT_ENABLE, 32'hffff);
+      drain(3000, $sformatf("drops among held cells, pass %0d", pass));
+      check_credits($sformatf("drops among held cells, pass %0d", pass));
+      reg_write(OUT_ENABLE, 32'h0000);
+    end
+
     // Every slot of every port in use, with VOQ_LIMIT over CELLS. A dropped
-    // cell goes ahead of each waiting one, so that drops return every slot
-    // number while the slots around it hold cells; two cells without credit follow.
+    // cell, of one of three kinds in turn, goes ahead of each waiting one,
+    // and two cells without credit follow.
     reg_write(VOQ_LIMIT, 32'd127);
     reg_write(OUT_ENABLE, 32'h0000);
     for (int p = 0; p < ports; p++) begin
@@ -878,10 +928,7 @@ module louvar_tb;
     filled = 0;
     while (!filled && cycle < limit) begin
       @(negedge link_clk);
-      filled = ingress.idle();
-      for (int p = 0; p < ports; p++) begin
-        filled &= ingress.credits[p] == 0;
-      end
+      filled = ports_full();
     end
     cycles(60);
     scoreboard.check(filled, $sformatf("every port took %0d cells for one output with VOQ_LIMIT 127", cells));
