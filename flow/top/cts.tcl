@@ -1,0 +1,93 @@
+# Clock tree of the plane top
+
+source $::env(FLOW_DIR)/top/setup.tcl
+
+read_stage 4_place
+set_dont_use $dont_use_cells
+
+# Clock wires
+# The trunk crosses the top band, so its wires are estimated on M6 rather than the platform's
+# average, which is far more resistive.
+set_wire_rc -clock -layer M6
+
+# Tree
+# Low-Vt buffers throughout, so that the trunk to the east partition stays inside its share. The
+# partitions' own insertion delay comes from their timing views, and the tree balances the top's
+# flops to the partitions' flops behind it.
+set cts_options {}
+flow_hook cts_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr half {*}$cts_options
+
+# Divider
+# The divide-by-2 flop is clock generation, not a sink to balance. It is moved from its leaf to the
+# root net behind the core clock mux, so that clk_axi starts early and its own tree stays short.
+set root_net [get_nets -of_objects [clock_mux_output u_ctrl.u_clocks.u_mux_core]]
+set divider [sta::sta_to_db_inst [get_cells *clk_axi_div*]]
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect [sta::sta_to_db_net $root_net]
+
+# Divider path flavour
+# clk_axi passes the divider flop, an inverter and the mux gate. In the regular flavour these slow
+# down at SS far more than the low-Vt tree of clk_core, so the two related clocks would swap order
+# between SS and FF (clk_axi 82 ps late at SS and 67 ps early at FF in top-11). They are given the
+# tree's flavour.
+set divider_path [list $divider [sta::sta_to_db_inst [get_cells -of_objects [clock_mux_output u_ctrl.u_clocks.u_mux_axi]]]]
+foreach iterm [[[$divider findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        lappend divider_path [$iterm getInst]
+    }
+}
+foreach inst $divider_path {
+    set flavoured [regsub {_(R|L)$} [[$inst getMaster] getName] _SL]
+    $inst swapMaster [[ord::get_db] findMaster $flavoured]
+}
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+flow_hook after_sdc
+estimate_parasitics -placement
+
+# clk_axi delay
+# From the root, clk_axi would reach its registers well before clk_core reaches its own, and every
+# path between the two related clocks would need hold cells. Clock buffers in series behind the
+# clk_axi mux make up the difference. They aim clk_axi 24 ps ahead of clk_core on placement
+# estimates, because extraction later speeds clk_core's long trunk by that much more than clk_axi
+# (522.8 to 477.6 ps against 568.5 to 547.3 ps in top-09).
+set axi_root [get_full_name [get_nets -of_objects [clock_mux_output u_ctrl.u_clocks.u_mux_axi]]]
+set count 0
+while {[mean_clock_arrival clk_core SS] - [mean_clock_arrival clk_axi SS] > $clock_axi_lead + 12} {
+    if {$count == 30} {
+        error "cts: 30 delay buffers leave clk_axi too early"
+    }
+    insert_buffer -net $axi_root -buffer_cell $clock_delay_buffer -buffer_name clk_axi_delay -net_name clk_axi_delay
+    incr count
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: clk_axi delayed by %d buffers, mean arrivals at SS clk_core %.1f ps, clk_axi %.1f ps" \
+    $count [mean_clock_arrival clk_core SS] [mean_clock_arrival clk_axi SS]]
+
+set_dont_use *_ASAP7_75t_SL
+
+estimate_parasitics -placement
+repair_timing -setup
+set hold_options {}
+flow_hook hold_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+check_macros
+check_supplies
+check_top_constraints
+report_stage 5_cts
+write_stage 5_cts

@@ -1,0 +1,27 @@
+# Finish of the plane top
+
+source $::env(FLOW_DIR)/top/setup.tcl
+
+read_stage 6_route
+
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+
+# Final views
+# The database and DEF are written before extraction, which would drop the router's patches.
+write_db $block_dir/7_final.odb
+write_def $block_dir/7_final.def
+write_verilog $block_dir/7_final.v
+write_sdc $block_dir/7_final.sdc
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $block_dir/7_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $block_dir/7_final.spef
+}
+drt::check_drc -output_file $block_dir/reports/7_drc.rpt
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_stage 7_final

@@ -1,0 +1,52 @@
+# Routing of the plane top
+
+source $::env(FLOW_DIR)/top/setup.tcl
+
+read_stage 5_cts
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set hold_options {}
+flow_hook hold_options
+
+# Global route
+global_route -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair on global routes
+# The test controls' nets are repaired with their case analysis lifted, as at placement, since
+# their routed wires are longer than placement foretold.
+set test_controls [get_ports {test_mode scan_en test_clk}]
+unset_case_analysis $test_controls
+repair_design
+set_case_analysis 0 $test_controls
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+
+# Shift-mode hold at the AXI outputs
+# In shift the test clock reaches the AXI registers without the divider's delay, so against the
+# mean of all registers they are clocked some 65 ps earlier at FF than in functional mode, the only
+# mode timed here. Their outputs get 80 ps more hold for one repair, and the constraint is then
+# set back.
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set_output_delay {*}[at_mean_arrival clk_axi] -min -80 $axi_outputs
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_output_delay {*}[at_mean_arrival clk_axi] -min 0 $axi_outputs
+detailed_placement
+check_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+
+# Detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
+    -output_drc $block_dir/reports/6_route_drc.rpt -verbose 0
+check_wiring
+estimate_parasitics -global_routing
+
+check_macros
+check_supplies
+check_top_constraints
+report_stage 6_route
+write_stage 6_route

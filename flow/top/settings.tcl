@@ -1,0 +1,73 @@
+# Layout settings of the plane top, by stage
+
+# Floorplan
+set die_width 576.0
+set die_height 230.0
+set core_margin 2.16
+set macro_grid 0.192
+set column_width 80.0
+set channel_limit 12.0
+set buffer_rows 12
+set partition_master louvar_pg
+set partition_count 4
+set pll_instance u_pll
+set pll_halo 10.0
+set register_file_master fakeregfile_128x64
+set register_file_gap 2.0
+set macro_halo_x 2.0
+set macro_halo_y 1.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set edge_pin_layer M5
+set west_pin_layer M4
+set west_pin_pitch 0.96
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {0.12 0.072 5.4 0.3}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 4.856 10.8 2.0}
+set strap_m8 {1.6 3.8 10.8 2.0}
+set strap_m9 {1.6 3.8 10.8 2.0}
+set register_file_strap_m5 {0.12 0.72 1.68 1.0}
+# M8 takes no wire wider than 2 um.
+set analog_strap_width 2.0
+set bump_pitch 36.0
+set bump_pad 16.0
+
+# Scan
+set scan_chains 8
+# The PLL sequencer runs on the reference clock and stays off the chains with its reset stages,
+# so that no chain leaves the related core and AXI clocks.
+set scan_skip {*u_sync* *clk_axi_div* u_ctrl.u_pll_seq.* u_ctrl.u_resets.ref_stage*}
+
+# Placement
+set place_density 0.5
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_axi_lead 24
+set clock_max_skew 25
+
+# Routing
+set route_top_layer M7
+# Only ends under the margin are padded, and only up to it. The margin covers the step from
+# global-route estimates to extraction, which took up to 9 ps of hold at FF.
+set hold_margin 10
+set route_adjustment 0.25
+
+# Finish
+# Each flavour's rows take fill of their own flavour.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
