@@ -1,0 +1,40 @@
+Cell count and CELLS
+====================
+
+The specification plans about 118,000 cells as placed, for four partitions and the top,
+with ``CELLS`` (buffered cells per port, 48 to 64) as the parameter that moves the size most.
+We counted cells at the first synthesis and at the first placement of both levels, with the
+taps, end caps and tie cells left out of the placed counts.
+
+At ``CELLS`` = 64 the first runs gave these counts:
+
+=============  ==========  ===============  ================
+Level          Synthesis   First placement  Run
+=============  ==========  ===============  ================
+louvar_pg      22,899      24,309           pg-03
+louvar_sch     20,926      32,162           top-02
+plane          112,522     129,398          4 x pg + top
+=============  ==========  ===============  ================
+
+The placed total was 11,400 cells over the plan. Most of the partition's cells sit in the
+VOQ pointers, the free bitmap and their selects, which scale with ``CELLS``. Synthesis of the
+partition at ``CELLS`` = 48 gave 20,117 cells against 22,899, which takes about 11,100 cells
+off the four partitions. We therefore set ``CELLS`` to 48, the end of the accepted range
+nearest to the plan.
+
+=============  ==========  ===============  ================
+Level          Synthesis   First placement  Run
+=============  ==========  ===============  ================
+louvar_pg      20,117      21,434           pg-05
+louvar_sch     22,035      33,249           top-09, top-12
+plane          102,503     118,985          4 x pg + top
+=============  ==========  ===============  ================
+
+The top grew by about 1,100 cells over the same time, mostly from the third crossbar stage
+(528 flops). The first-placement total of 118,985 is within 1% of the plan.
+
+After the clock trees, hold repair and routing the final layouts hold 24,827 cells in each
+partition (pg-05) and 41,263 at the top (top-12), 140,571 in all. The difference from the
+first placement is almost all hold buffers, about 3,000 in each partition and 7,700 at the
+top, most of them at the inputs of the 32 memories, whose views ask for about 50 ps of hold
+at every corner.

@@ -1,0 +1,62 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+pg-01,louvar_pg,synthesis,6,0,,,,8640,22954,estimate of synthesis; area includes the four SRAMs (5618 um2)
+pg-01,louvar_pg,placement,80.7,0,-26.1,,,9328,24603,hold before the clock tree; cells exclude 2248 taps and the SRAMs
+pg-01,louvar_pg,clock tree,5.3,0,10.0,,,9653,28346,3533 hold buffers
+pg-01,louvar_pg,routing,54.3,0,10.0,0,439,9727,29024,SRAMs of ports 1 and 2 abut and break M4 spacing
+pg-02,louvar_pg,synthesis,6,0,,,,8640,22954,same netlist as pg-01
+pg-02,louvar_pg,placement,111.7,0,-26.3,,,9311,24309,1.08 um between the middle SRAMs
+pg-02,louvar_pg,clock tree,4.8,0,10.0,,,9652,28426,3714 hold buffers; tree 201.0 to 211.1 ps
+pg-02,louvar_pg,routing,65.9,0,10.0,0,0,9729,29019,wire 197763 um
+pg-02,louvar_pg,finish,189.8,0,7.9,0,0,9729,29019,read without the extracted wires (fixed in pg-04); SLVT 1.1% of cells
+top-01,louvar_sch,synthesis,2,0,,,,,20926,estimate of synthesis; 4259 flops; partitions PLL and register files as boxes
+top-01,louvar_sch,placement,-409.1,-1249.9,-4995.1,,,,,first SDC; test_clk gated clk_ref in its mux and a scan chain ran from clk_core into clk_ref
+top-02,louvar_sch,placement,103.2,0,-25.1,,,4302,32162,ideal clocks; cells exclude 1034 tie cells and 11454 taps and end caps
+top-02,louvar_sch,clock tree,-8.5,-16.8,14.8,,,4892,39460,6952 hold buffers; clk_core 46 to 592 ps; clk_axi 209 to 478 ps
+pg-03,louvar_pg,synthesis,31,0,,,,8634,22899,queue RTL changed; SRAM clocks one level above the leaves
+pg-03,louvar_pg,placement,96.5,0,-26.1,,,9324,24309,
+pg-03,louvar_pg,clock tree,7.9,0,10.0,,,,27032,2412 hold buffers; tree 199.2 to 204.8 ps
+pg-03,louvar_pg,routing,75.1,0,10.0,0,0,9597,27252,wire 191907 um
+pg-03,louvar_pg,finish,190.4,0,9.5,0,0,9597,27252,read without the extracted wires (fixed in pg-04)
+pg-03,louvar_pg,sign-off,186.5,0,13.9,0,0,9597,27252,every layout and timing check passed; port skew 30.2 ps
+pg-04,louvar_pg,placement,96.5,0,-26.1,,,9324,24309,same as pg-03
+pg-04,louvar_pg,clock tree,7.0,0,10.0,,,9635,27787,two trunk buffers at the logic columns; 3196 hold buffers
+pg-04,louvar_pg,routing,106.6,0,10.0,0,0,9664,27987,wire 196422 um
+pg-04,louvar_pg,finish,131.0,0,9.2,0,0,9664,27987,extracted wires read back; port registers within 18.6 ps
+top-02,louvar_sch,routing,-59.0,-232.3,-2.7,,5457,5838,50510,register file pins break M4 spacing to the kit view's obstruction
+top-03,louvar_sch,clock tree,-44.6,-87.5,-48.7,,,5214,44133,clk_axi delay line of 7 buffers; hold left on AXI inputs
+top-03,louvar_sch,routing,-35.1,-128.1,14.2,,4,6016,51300,register file view with closed M4 obstruction; 4 max-width faults on the 12 um PLL supply straps
+top-04,louvar_sch,placement,92.0,0,-25.3,,,,,register copies allowed
+top-04,louvar_sch,clock tree,-21.2,-64.5,-50.4,,,,,
+top-04,louvar_sch,routing,-181.2,-3035.5,8.1,,4,5740,48767,4557 more hold buffers at global route
+top-05,louvar_sch,clock tree,-21.8,-67.5,3.8,,,,,hold margin 5 ps
+top-05,louvar_sch,routing,-147.2,-2488.4,8.7,,0,5865,50251,crossbar input register to far output select 169 ps short on route parasitics
+pg-04,louvar_pg,sign-off,185.4,0,14.1,0,0,9664,27987,every layout and timing check passed; port skew 16.8 ps; clock skew 25.7 ps
+top-06,louvar_sch,placement,124.7,0,-26.2,,,4490,35046,keep-out blockages on M5 and up 1 um wider than the halo
+top-06,louvar_sch,clock tree,6.8,0,7.2,,,5126,42460,clk_axi delay line of 7 buffers; 7604 hold buffers
+top-06,louvar_sch,routing,-56.9,-114.4,7.1,,0,,,global route estimate; 5985 more hold buffers
+top-06,louvar_sch,finish,72.5,0,7.1,,0,5785,48472,extracted; 13734 hold buffers; SLVT 1.0%; flat insertion 445 to 487 ps
+top-07,louvar_sch,placement,89.4,0,-26.2,,,4481,34840,test clock port buffered; shift-mode exception for the sequencer
+top-07,louvar_sch,clock tree,7.0,0,7.2,,,5097,42367,7741 hold buffers
+top-07,louvar_sch,routing,-126.9,-1011.8,3.7,,0,,,global route estimate; 6093 more hold buffers
+top-07,louvar_sch,finish,42.9,0,1.9,,0,5717,48485,extracted; 13870 hold buffers; SLVT 0.7%; flat insertion 444 to 499 ps; keep-out 10.05 um
+pg-05,louvar_pg,synthesis,-9.6,-126.4,,,,8276,20117,CELLS 48; estimate of synthesis
+pg-05,louvar_pg,placement,43.1,0,-25.2,,,8907,21434,utilization 54.6%
+pg-05,louvar_pg,clock tree,9.8,0,10.0,,,9187,24347,
+pg-05,louvar_pg,routing,78.6,0,10.0,0,0,9244,24827,wire 127049 um
+pg-05,louvar_pg,finish,99.8,0,9.4,0,0,9244,24827,port registers within 30.5 ps (north at SS)
+pg-05,louvar_pg,sign-off,147.5,0,13.9,0,0,9244,24827,SIGNOFF FAIL on gatesim and record; IR drop 0.28%; port skew 29.6 ps
+top-08,louvar_sch,finish,45.3,0,3.5,,0,5271,42065,hold repair pads only ends under a 10 ps margin; 6982 hold buffers
+top-09,louvar_sch,synthesis,9,0,,,,,22035,new crossbar stage and partition views; 4788 flops
+top-09,louvar_sch,finish,-22.8,-28.5,-1.0,,0,5231,41496,clk_axi 70 ps behind clk_core once extracted; hold -9.2 ps at SS on a scan step into clk_axi
+top-10,louvar_sch,placement,106.4,0,-25.3,,,4539,33440,
+top-10,louvar_sch,clock tree,17.3,0,10.1,,,5093,39974,clk_axi aimed 24 ps ahead of clk_core; 6 delay buffers
+top-10,louvar_sch,routing,49.4,0,9.2,,0,,,global route estimate
+top-10,louvar_sch,finish,20.7,0,9.2,,0,5305,41563,extracted; 7933 hold buffers; SLVT 1.0%; flat insertion 442 to 498 ps, skew 56 ps
+top-11,louvar_sch,finish,-21.6,-30.7,9.4,,0,,,test controls repaired for slew; clk_axi 82 ps late at SS and 67 ps early at FF
+top-12,louvar_sch,placement,127.6,0,-25.3,,,4489,33249,
+top-12,louvar_sch,clock tree,6.5,0,10.1,,,5078,40167,divider path in the tree's flavour; 9 delay buffers
+top-12,louvar_sch,routing,54.8,0,8.1,,0,,,global route estimate
+top-12,louvar_sch,finish,101.5,0,8.2,,0,5210,41263,extracted; 7694 hold buffers; SLVT 1.0%; flat insertion 442 to 502 ps, skew 60 ps
+top-13,louvar_sch,routing,31.1,0,7.7,,0,,,test controls repaired again on global routes
+top-13,louvar_sch,finish,114.8,0,8.4,,0,5273,42786,extracted; 7738 hold buffers; SLVT 1.0%; sign-off hold in shift at FF -1.3 ps; flat insertion 441 to 500 ps
+top-14,louvar_sch,finish,-25.5,-45.9,8.3,,0,,,65 ps more hold on clk_axi to clk_core for shift; setup lost on the drop clear; not kept
