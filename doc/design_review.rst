@@ -6,7 +6,8 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets. Each
 row is a fault shown by a failing case. Rows R1 to R17 come from that review,
 and S1 to S5 from a second review of the specification's resets, relock and
-scheduling. The fixes are in the plan and the interface specification, and any
+scheduling. L1 is a change of the pipeline that layout called for, reviewed in
+the same way before it went in. The fixes are in the plan and the interface specification, and any
 later change to the architecture is reviewed the same way.
 
 Bench runs are named by their plusargs, such as ``test=errors``.
@@ -132,7 +133,8 @@ Bench runs are named by their plusargs, such as ``test=errors``.
      - minor
      - Cells are counted at synthesis and at the first placement, and ``CELLS``
        is set for the placed total.
-     - first placement of both levels
+     - first placement of both levels (run record "Cell count and CELLS":
+       118,985 cells with ``CELLS`` = 48)
    * - R16
      - In R0 and MY the SRAM's ``rd_out`` is below ``wd_in``, and with ingress
        to the south 532 wires cross each logic column.
@@ -181,3 +183,14 @@ Bench runs are named by their plusargs, such as ``test=errors``.
      - serious
      - In test mode the reset of each domain is ``rst_n`` alone.
      - ``test=testmode``, capture cycle in the scan shift simulation
+   * - L1
+     - The crossbar had one stage between its input registers and the output
+       registers beside the egress FIFOs, and the first routed top missed setup
+       by 147 ps on that stage over up to 500 um. Adding a stage to the failing
+       paths alone would make words of two cells meet at an output.
+     - serious
+     - A select register is added on every path alike, and each select still
+       switches when word 0 of the new cell reaches it. Latency goes from 33
+       to 34 cycles against 38.
+     - ``test=backtoback``, ``test=latency`` (34 cycles), runs top-05 and
+       top-06

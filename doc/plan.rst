@@ -77,23 +77,36 @@ epoch.
      - 2
    * - next sample (any edge from 3 to 18)
      - 18
-   * - wavefront, four diagonals a cycle, grant register
+   * - wavefront at phases 1 to 3, grant register at phase 4
      - 22
    * - grant in the port group's input register
      - 23
-   * - head lookup and SRAM read, serializer register
-     - 25
-   * - port group output register, crossbar input and output registers
+   * - head lookup and SRAM read at 24, read data at 25, port group output register
+     - 26
+   * - crossbar input register
+     - 27
+   * - crossbar select register (sample + 10)
      - 28
-   * - egress pairs words 0 and 1, FIFO write, FIFO read
+   * - crossbar output register beside the egress FIFO
+     - 29
+   * - egress low-word register
+     - 30
+   * - FIFO write of row 0
      - 31
+   * - FIFO read of row 0, cell started against a credit
+     - 32
    * - egress output register holds word 0
      - 33
 
 Word 0 is on ``eg_data`` in cycle 34, which makes the worst-case latency 34
-cycles against the limit of 38. Four register stages are spare for long wires.
-If placement needs more, a bypass of the register file while its FIFO is empty
-saves three cycles.
+cycles against the limit of 38. The crossbar has three register stages rather
+than the two first planned, because the first routed top missed setup by 147 ps
+on the single stage across up to 500 um of crossbar. The egress saves the
+cycle back, because it sends the odd word straight from the register file's
+output, which holds between reads. Four cycles remain spare. If placement needs
+more, a bypass of the register file while its FIFO is empty saves three
+cycles. The testbench's latency run measures 34 cycles over every input,
+output and epoch phase.
 
 The grant loop must close inside one epoch, so that a VOQ granted in one epoch
 does not ask again in the next with a request that was already served. From the
@@ -194,14 +207,16 @@ Crossbar
 ========
 
 The crossbar carries 32 bits per port. Each port's word stream is registered at
-the top's edge above its port group, goes through a 16:1 select per output and
-is registered again beside that output's egress FIFO. Only the select sits
-between the two registers, because these wires run up to 500 um east-west.
+the top's edge above its port group, goes through a 16:1 select per output into
+a select register, and is registered once more beside that output's egress
+FIFO. Placement puts the select register where the inputs of its output
+converge, so neither wire segment is longer than about 300 um of the up to
+500 um east-west span.
 
 All paths from a port group's departure register to an egress FIFO have the
 same number of register stages. Each output's select switches when word 0 of
 the new epoch's cell reaches it, which is at sample + 10 for word 0 in the
-crossbar output register. Two cells granted to one output in consecutive epochs
+crossbar select register. Two cells granted to one output in consecutive epochs
 from different inputs then neither overlap nor leave a gap. If placement forces
 an extra stage into one path, all paths get it and the select moves with it.
 
@@ -644,9 +659,10 @@ Sizes and margins
 Buffers
 -------
 
-A port buffers ``CELLS`` cells, planned 64 and accepted from 48 to 64. 64 cells
-of 64 bytes are exactly 256 rows of 128 bits, one ``fakeram_256x128`` per port,
-and at 48 cells the same SRAM is used with 192 rows. An egress FIFO holds 16
+A port buffers ``CELLS`` cells, planned 64 and accepted from 48 to 64, and the
+design is built with 48 (see Area and utilization). 64 cells of 64 bytes would be
+exactly 256 rows of 128 bits, one ``fakeram_256x128`` per port, and at 48 cells
+the same SRAM is used with 192 rows. The default VOQ limit is then 32. An egress FIFO holds 16
 cells, which is 128 rows of 64 bits in one ``fakeregfile_128x64``.
 
 Area and utilization
@@ -678,9 +694,13 @@ request bits.
 The counts are as placed and include hold buffers at about 4,500 macro inputs,
 the clock trees and scan, and synthesis will report fewer. We count cells at
 the first synthesis and again at the first placement of both levels, and
-``CELLS`` is then set to bring the placed total nearest 118,000. Going from 64
-to 48 removes about 6,000 cells. If that does not reach the total, the plan's
-size is corrected, and the design is neither padded nor cut.
+``CELLS`` is then set to bring the placed total nearest 118,000. At 64 the first
+placement gave 24,309 cells in a partition and 32,162 at the top, 129,398 in
+all. Synthesis of the partition at 48 took 2,780 cells off each copy, so
+``CELLS`` is 48, and the first placement then gave 21,434 and 33,249 cells,
+118,985 in all. The final layouts hold 24,827 and 41,263 cells (140,571), the
+rest being clock trees and hold buffers, most of them at the 32 memories' inputs.
+The run record "Cell count and CELLS" gives the counts.
 
 One SRAM is 16.72 x 84.0 um (1,404 um2), and the four of a port group take
 5,618 um2. At an average of about 0.17 um2 a placed cell (a quarter of them
