@@ -59,6 +59,12 @@ if {$blackboxes ne "none"} {
     foreach box $blackboxes { lappend options -blackbox $box }
 }
 read_rtl {*}$options {*}$files
+
+# Modules whose cells the constraints find by instance path (the top's clock muxes)
+set kept [setting KEEP_MODULES none]
+if {$kept ne "none"} {
+    set_keep_hierarchy {*}$kept
+}
 if {[info exists ::env(RESETS)] && $::env(RESETS) ne ""} {
     set_reset_inputs $::env(RESETS)
 }
@@ -68,7 +74,11 @@ read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
 
-write_netlist $out/synth.v
+if {$kept ne "none"} {
+    write_netlist -flat -paths $out/synth.v
+} else {
+    write_netlist $out/synth.v
+}
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt

@@ -17,9 +17,10 @@ TOOLS_SS_LIBS = $(foreach vt,RVT LVT SLVT,\
   $(TOOLS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
 # Synthesis
-# $(call synthesize,TOP,FILE_LIST,SDC,OUT,BLACKBOXES,MACRO_LIBS,RESETS)
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT,BLACKBOXES,MACRO_LIBS,RESETS[,KEEP_MODULES])
 synthesize = mkdir -p $(4) && \
   TOP=$(1) FILES=$(2) SDC=$(3) OUT=$(4) BLACKBOXES="$(strip $(5))" MACRO_LIBS="$(strip $(6))" RESETS="$(strip $(7))" \
+  KEEP_MODULES="$(strip $(8))" \
   $(SYNTH) $(TOOLS_DIR)/synth.tcl > $(4)/synth.log 2>&1 \
   || { tail -40 $(4)/synth.log; false; } && \
   { grep -h "FLOW-040" $(4)/synth.log | tail -1 || true; }
