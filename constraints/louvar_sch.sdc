@@ -13,6 +13,10 @@ proc clock_mux_output {wrapper} {
         if {[llength [get_ports -quiet -of_objects $net]]} {
             return $pin
         }
+        # Synthesis may name the gate's output net after the forwarded clock port it drives.
+        if {[llength [get_ports -quiet [get_full_name $net]]]} {
+            return $pin
+        }
         foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
             if {![string match $wrapper.* [get_full_name [get_cells -of_objects $load]]]} {
                 return $pin
