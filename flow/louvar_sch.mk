@@ -66,6 +66,8 @@ $(TOP)/6_route.odb: $(TOP)/5_cts.odb flow/top/route.tcl $(TOP_FLOW)
 
 $(TOP)/7_final.odb: $(TOP)/6_route.odb flow/top/finish.tcl $(TOP_FLOW)
 	$(call layout,flow/top/finish.tcl,$(TOP)/logs/7_finish.log,$(TOP_ENV))
+	MERGE_GDS=$(PG)/7_final.gds MERGE_EMPTY='fakeram.*|fakeregfile.*|louvar_pll' \
+	  scripts/merge_gds.sh $(TOP_NAME) $(TOP)/7_final.def $(TOP)/7_final.gds $(TOP_MACRO_LEFS)
 
 synth-top: $(TOP)/synth/synth.v
 floorplan-top: $(TOP)/1_floorplan.odb

@@ -60,3 +60,9 @@ top-12,louvar_sch,finish,101.5,0,8.2,,0,5210,41263,extracted; 7694 hold buffers;
 top-13,louvar_sch,routing,31.1,0,7.7,,0,,,test controls repaired again on global routes
 top-13,louvar_sch,finish,114.8,0,8.4,,0,5273,42786,extracted; 7738 hold buffers; SLVT 1.0%; sign-off hold in shift at FF -1.3 ps; flat insertion 441 to 500 ps
 top-14,louvar_sch,finish,-25.5,-45.9,8.3,,0,,,65 ps more hold on clk_axi to clk_core for shift; setup lost on the drop clear; not kept
+top-15,louvar_sch,finish,139.5,0,-1.2,,0,5286,42826,PLL 10.2 um from the west edge; VDDA on M8 and M9; three feed points a strap under each bump; IR VDD 1.90% VSS 2.83% VDDA 1.40%; shift hold at FF -25.4 ps
+top-16,louvar_sch,finish,84.9,0,-0.4,,0,,,test clock delayed by 3 buffers at the clk_axi mux; sign-off slack passes in both modes
+top-17,louvar_sch,placement,80.7,0,-26.1,,,4587,33106,M7 links at 5.4 um pitch
+top-17,louvar_sch,clock tree,57.3,0,5.5,,,5182,40448,9 delay buffers on clk_axi and 3 on the test clock
+top-17,louvar_sch,routing,60.9,0,10.4,,0,,,global route estimate
+top-17,louvar_sch,finish,100.7,0,0.4,,0,5365,43515,extracted; 7838 hold buffers; SLVT 1.2%; flat insertion 435 to 493 ps, skew 58 ps

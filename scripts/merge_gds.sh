@@ -18,8 +18,10 @@ python3 "$FLOW_HOME/util/generate_klayout_tech.py" --template "$platform/KLayout
 
 cells="$platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
 
-# The kit has no layout of the SRAM, which stays an empty cell.
-GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+# Layouts of hardened partitions (MERGE_GDS) join the kit's cells. The kit has no layout of the
+# memories and the PLL is a black box, so those stay empty cells (MERGE_EMPTY, a pattern).
+for extra in ${MERGE_GDS:-}; do cells="$cells $(realpath "$extra")"; done
+GDS_ALLOW_EMPTY="${MERGE_EMPTY:-fakeram.*}" QT_QPA_PLATFORM=offscreen klayout -zz \
     -rd design_name="$design" -rd in_def="$def" -rd in_files="$cells" -rd seal_file="" \
     -rd out_file="$gds" -rd tech_file="$work/asap7.lyt" -rd layer_map="" \
     -r "$FLOW_HOME/util/def2stream.py" > "$work/merge.log" 2>&1 || { tail -20 "$work/merge.log"; exit 1; }

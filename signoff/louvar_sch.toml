@@ -131,163 +131,477 @@ reason = "the top's scan flops and the chains through them are put in by the lay
 # The bump feed points are written by flow/top/pdn.tcl (power_sources.toml in the build folder) and copied here.
 [power]
 sources.VDD = [
+  ["M9", 20.360, 12.000],
   ["M9", 20.360, 18.000],
+  ["M9", 20.360, 24.000],
+  ["M9", 9.560, 12.000],
   ["M9", 9.560, 18.000],
+  ["M9", 9.560, 24.000],
+  ["M9", 20.360, 84.000],
   ["M9", 20.360, 90.000],
+  ["M9", 20.360, 96.000],
+  ["M9", 9.560, 84.000],
   ["M9", 9.560, 90.000],
+  ["M9", 9.560, 96.000],
+  ["M9", 20.360, 156.000],
+  ["M9", 9.560, 156.000],
+  ["M9", 52.760, 48.000],
   ["M9", 52.760, 54.000],
+  ["M9", 52.760, 60.000],
+  ["M9", 52.760, 120.000],
   ["M9", 52.760, 126.000],
+  ["M9", 52.760, 132.000],
+  ["M9", 95.960, 12.000],
   ["M9", 95.960, 18.000],
+  ["M9", 95.960, 24.000],
+  ["M9", 85.160, 12.000],
   ["M9", 85.160, 18.000],
+  ["M9", 85.160, 24.000],
+  ["M9", 95.960, 84.000],
   ["M9", 95.960, 90.000],
+  ["M9", 95.960, 96.000],
+  ["M9", 85.160, 84.000],
   ["M9", 85.160, 90.000],
+  ["M9", 85.160, 96.000],
+  ["M9", 95.960, 156.000],
   ["M9", 95.960, 162.000],
+  ["M9", 95.960, 168.000],
+  ["M9", 85.160, 156.000],
   ["M9", 85.160, 162.000],
+  ["M9", 85.160, 168.000],
+  ["M9", 128.360, 48.000],
   ["M9", 128.360, 54.000],
+  ["M9", 128.360, 60.000],
+  ["M9", 117.560, 48.000],
   ["M9", 117.560, 54.000],
+  ["M9", 117.560, 60.000],
+  ["M9", 128.360, 120.000],
   ["M9", 128.360, 126.000],
+  ["M9", 128.360, 132.000],
+  ["M9", 117.560, 120.000],
   ["M9", 117.560, 126.000],
+  ["M9", 117.560, 132.000],
+  ["M9", 128.360, 192.000],
   ["M9", 128.360, 198.000],
+  ["M9", 128.360, 204.000],
+  ["M9", 117.560, 192.000],
   ["M9", 117.560, 198.000],
+  ["M9", 117.560, 204.000],
+  ["M9", 160.760, 12.000],
   ["M9", 160.760, 18.000],
+  ["M9", 160.760, 24.000],
+  ["M9", 160.760, 84.000],
   ["M9", 160.760, 90.000],
+  ["M9", 160.760, 96.000],
+  ["M9", 160.760, 156.000],
   ["M9", 160.760, 162.000],
+  ["M9", 160.760, 168.000],
+  ["M9", 203.960, 48.000],
   ["M9", 203.960, 54.000],
+  ["M9", 203.960, 60.000],
+  ["M9", 193.160, 48.000],
   ["M9", 193.160, 54.000],
+  ["M9", 193.160, 60.000],
+  ["M9", 203.960, 120.000],
   ["M9", 203.960, 126.000],
+  ["M9", 203.960, 132.000],
+  ["M9", 193.160, 120.000],
   ["M9", 193.160, 126.000],
+  ["M9", 193.160, 132.000],
+  ["M9", 203.960, 192.000],
   ["M9", 203.960, 198.000],
+  ["M9", 203.960, 204.000],
+  ["M9", 193.160, 192.000],
   ["M9", 193.160, 198.000],
+  ["M9", 193.160, 204.000],
+  ["M9", 236.360, 12.000],
   ["M9", 236.360, 18.000],
+  ["M9", 236.360, 24.000],
+  ["M9", 225.560, 12.000],
   ["M9", 225.560, 18.000],
+  ["M9", 225.560, 24.000],
+  ["M9", 236.360, 84.000],
   ["M9", 236.360, 90.000],
+  ["M9", 236.360, 96.000],
+  ["M9", 225.560, 84.000],
   ["M9", 225.560, 90.000],
+  ["M9", 225.560, 96.000],
+  ["M9", 236.360, 156.000],
   ["M9", 236.360, 162.000],
+  ["M9", 236.360, 168.000],
+  ["M9", 225.560, 156.000],
   ["M9", 225.560, 162.000],
+  ["M9", 225.560, 168.000],
+  ["M9", 268.760, 48.000],
   ["M9", 268.760, 54.000],
+  ["M9", 268.760, 60.000],
+  ["M9", 268.760, 120.000],
   ["M9", 268.760, 126.000],
+  ["M9", 268.760, 132.000],
+  ["M9", 268.760, 192.000],
   ["M9", 268.760, 198.000],
+  ["M9", 268.760, 204.000],
+  ["M9", 311.960, 12.000],
   ["M9", 311.960, 18.000],
+  ["M9", 311.960, 24.000],
+  ["M9", 301.160, 12.000],
   ["M9", 301.160, 18.000],
+  ["M9", 301.160, 24.000],
+  ["M9", 311.960, 84.000],
   ["M9", 311.960, 90.000],
+  ["M9", 311.960, 96.000],
+  ["M9", 301.160, 84.000],
   ["M9", 301.160, 90.000],
+  ["M9", 301.160, 96.000],
+  ["M9", 311.960, 156.000],
   ["M9", 311.960, 162.000],
+  ["M9", 311.960, 168.000],
+  ["M9", 301.160, 156.000],
   ["M9", 301.160, 162.000],
+  ["M9", 301.160, 168.000],
+  ["M9", 344.360, 48.000],
   ["M9", 344.360, 54.000],
+  ["M9", 344.360, 60.000],
+  ["M9", 333.560, 48.000],
   ["M9", 333.560, 54.000],
+  ["M9", 333.560, 60.000],
+  ["M9", 344.360, 120.000],
   ["M9", 344.360, 126.000],
+  ["M9", 344.360, 132.000],
+  ["M9", 333.560, 120.000],
   ["M9", 333.560, 126.000],
+  ["M9", 333.560, 132.000],
+  ["M9", 344.360, 192.000],
   ["M9", 344.360, 198.000],
+  ["M9", 344.360, 204.000],
+  ["M9", 333.560, 192.000],
   ["M9", 333.560, 198.000],
+  ["M9", 333.560, 204.000],
+  ["M9", 376.760, 12.000],
   ["M9", 376.760, 18.000],
+  ["M9", 376.760, 24.000],
+  ["M9", 376.760, 84.000],
   ["M9", 376.760, 90.000],
+  ["M9", 376.760, 96.000],
+  ["M9", 376.760, 156.000],
   ["M9", 376.760, 162.000],
+  ["M9", 376.760, 168.000],
+  ["M9", 419.960, 48.000],
   ["M9", 419.960, 54.000],
+  ["M9", 419.960, 60.000],
+  ["M9", 409.160, 48.000],
   ["M9", 409.160, 54.000],
+  ["M9", 409.160, 60.000],
+  ["M9", 419.960, 120.000],
   ["M9", 419.960, 126.000],
+  ["M9", 419.960, 132.000],
+  ["M9", 409.160, 120.000],
   ["M9", 409.160, 126.000],
+  ["M9", 409.160, 132.000],
+  ["M9", 419.960, 192.000],
   ["M9", 419.960, 198.000],
+  ["M9", 419.960, 204.000],
+  ["M9", 409.160, 192.000],
   ["M9", 409.160, 198.000],
+  ["M9", 409.160, 204.000],
+  ["M9", 452.360, 12.000],
   ["M9", 452.360, 18.000],
+  ["M9", 452.360, 24.000],
+  ["M9", 441.560, 12.000],
   ["M9", 441.560, 18.000],
+  ["M9", 441.560, 24.000],
+  ["M9", 452.360, 84.000],
   ["M9", 452.360, 90.000],
+  ["M9", 452.360, 96.000],
+  ["M9", 441.560, 84.000],
   ["M9", 441.560, 90.000],
+  ["M9", 441.560, 96.000],
+  ["M9", 452.360, 156.000],
   ["M9", 452.360, 162.000],
+  ["M9", 452.360, 168.000],
+  ["M9", 441.560, 156.000],
   ["M9", 441.560, 162.000],
+  ["M9", 441.560, 168.000],
+  ["M9", 484.760, 48.000],
   ["M9", 484.760, 54.000],
+  ["M9", 484.760, 60.000],
+  ["M9", 484.760, 120.000],
   ["M9", 484.760, 126.000],
+  ["M9", 484.760, 132.000],
+  ["M9", 484.760, 192.000],
   ["M9", 484.760, 198.000],
+  ["M9", 484.760, 204.000],
+  ["M9", 527.960, 12.000],
   ["M9", 527.960, 18.000],
+  ["M9", 527.960, 24.000],
+  ["M9", 517.160, 12.000],
   ["M9", 517.160, 18.000],
+  ["M9", 517.160, 24.000],
+  ["M9", 527.960, 84.000],
   ["M9", 527.960, 90.000],
+  ["M9", 527.960, 96.000],
+  ["M9", 517.160, 84.000],
   ["M9", 517.160, 90.000],
+  ["M9", 517.160, 96.000],
+  ["M9", 527.960, 156.000],
   ["M9", 527.960, 162.000],
+  ["M9", 527.960, 168.000],
+  ["M9", 517.160, 156.000],
   ["M9", 517.160, 162.000],
+  ["M9", 517.160, 168.000],
+  ["M9", 560.360, 48.000],
   ["M9", 560.360, 54.000],
+  ["M9", 560.360, 60.000],
+  ["M9", 549.560, 48.000],
   ["M9", 549.560, 54.000],
+  ["M9", 549.560, 60.000],
+  ["M9", 560.360, 120.000],
   ["M9", 560.360, 126.000],
+  ["M9", 560.360, 132.000],
+  ["M9", 549.560, 120.000],
   ["M9", 549.560, 126.000],
+  ["M9", 549.560, 132.000],
+  ["M9", 560.360, 192.000],
   ["M9", 560.360, 198.000],
+  ["M9", 560.360, 204.000],
+  ["M9", 549.560, 192.000],
   ["M9", 549.560, 198.000],
+  ["M9", 549.560, 204.000],
 ]
 sources.VSS = [
+  ["M9", 25.760, 48.000],
   ["M9", 25.760, 54.000],
+  ["M9", 25.760, 60.000],
+  ["M9", 14.960, 48.000],
   ["M9", 14.960, 54.000],
+  ["M9", 14.960, 60.000],
+  ["M9", 25.760, 120.000],
   ["M9", 25.760, 126.000],
+  ["M9", 25.760, 132.000],
+  ["M9", 14.960, 120.000],
   ["M9", 14.960, 126.000],
+  ["M9", 14.960, 132.000],
+  ["M9", 58.160, 12.000],
   ["M9", 58.160, 18.000],
+  ["M9", 58.160, 24.000],
+  ["M9", 47.360, 12.000],
   ["M9", 47.360, 18.000],
+  ["M9", 47.360, 24.000],
+  ["M9", 58.160, 84.000],
   ["M9", 58.160, 90.000],
+  ["M9", 58.160, 96.000],
+  ["M9", 47.360, 84.000],
   ["M9", 47.360, 90.000],
+  ["M9", 47.360, 96.000],
+  ["M9", 58.160, 156.000],
+  ["M9", 47.360, 156.000],
+  ["M9", 90.560, 48.000],
   ["M9", 90.560, 54.000],
+  ["M9", 90.560, 60.000],
+  ["M9", 90.560, 120.000],
   ["M9", 90.560, 126.000],
+  ["M9", 90.560, 132.000],
+  ["M9", 90.560, 192.000],
   ["M9", 90.560, 198.000],
+  ["M9", 90.560, 204.000],
+  ["M9", 133.760, 12.000],
   ["M9", 133.760, 18.000],
+  ["M9", 133.760, 24.000],
+  ["M9", 122.960, 12.000],
   ["M9", 122.960, 18.000],
+  ["M9", 122.960, 24.000],
+  ["M9", 133.760, 84.000],
   ["M9", 133.760, 90.000],
+  ["M9", 133.760, 96.000],
+  ["M9", 122.960, 84.000],
   ["M9", 122.960, 90.000],
+  ["M9", 122.960, 96.000],
+  ["M9", 133.760, 156.000],
   ["M9", 133.760, 162.000],
+  ["M9", 133.760, 168.000],
+  ["M9", 122.960, 156.000],
   ["M9", 122.960, 162.000],
+  ["M9", 122.960, 168.000],
+  ["M9", 166.160, 48.000],
   ["M9", 166.160, 54.000],
+  ["M9", 166.160, 60.000],
+  ["M9", 155.360, 48.000],
   ["M9", 155.360, 54.000],
+  ["M9", 155.360, 60.000],
+  ["M9", 166.160, 120.000],
   ["M9", 166.160, 126.000],
+  ["M9", 166.160, 132.000],
+  ["M9", 155.360, 120.000],
   ["M9", 155.360, 126.000],
+  ["M9", 155.360, 132.000],
+  ["M9", 166.160, 192.000],
   ["M9", 166.160, 198.000],
+  ["M9", 166.160, 204.000],
+  ["M9", 155.360, 192.000],
   ["M9", 155.360, 198.000],
+  ["M9", 155.360, 204.000],
+  ["M9", 198.560, 12.000],
   ["M9", 198.560, 18.000],
+  ["M9", 198.560, 24.000],
+  ["M9", 198.560, 84.000],
   ["M9", 198.560, 90.000],
+  ["M9", 198.560, 96.000],
+  ["M9", 198.560, 156.000],
   ["M9", 198.560, 162.000],
+  ["M9", 198.560, 168.000],
+  ["M9", 241.760, 48.000],
   ["M9", 241.760, 54.000],
+  ["M9", 241.760, 60.000],
+  ["M9", 230.960, 48.000],
   ["M9", 230.960, 54.000],
+  ["M9", 230.960, 60.000],
+  ["M9", 241.760, 120.000],
   ["M9", 241.760, 126.000],
+  ["M9", 241.760, 132.000],
+  ["M9", 230.960, 120.000],
   ["M9", 230.960, 126.000],
+  ["M9", 230.960, 132.000],
+  ["M9", 241.760, 192.000],
   ["M9", 241.760, 198.000],
+  ["M9", 241.760, 204.000],
+  ["M9", 230.960, 192.000],
   ["M9", 230.960, 198.000],
+  ["M9", 230.960, 204.000],
+  ["M9", 274.160, 12.000],
   ["M9", 274.160, 18.000],
+  ["M9", 274.160, 24.000],
+  ["M9", 263.360, 12.000],
   ["M9", 263.360, 18.000],
+  ["M9", 263.360, 24.000],
+  ["M9", 274.160, 84.000],
   ["M9", 274.160, 90.000],
+  ["M9", 274.160, 96.000],
+  ["M9", 263.360, 84.000],
   ["M9", 263.360, 90.000],
+  ["M9", 263.360, 96.000],
+  ["M9", 274.160, 156.000],
   ["M9", 274.160, 162.000],
+  ["M9", 274.160, 168.000],
+  ["M9", 263.360, 156.000],
   ["M9", 263.360, 162.000],
+  ["M9", 263.360, 168.000],
+  ["M9", 306.560, 48.000],
   ["M9", 306.560, 54.000],
+  ["M9", 306.560, 60.000],
+  ["M9", 306.560, 120.000],
   ["M9", 306.560, 126.000],
+  ["M9", 306.560, 132.000],
+  ["M9", 306.560, 192.000],
   ["M9", 306.560, 198.000],
+  ["M9", 306.560, 204.000],
+  ["M9", 349.760, 12.000],
   ["M9", 349.760, 18.000],
+  ["M9", 349.760, 24.000],
+  ["M9", 338.960, 12.000],
   ["M9", 338.960, 18.000],
+  ["M9", 338.960, 24.000],
+  ["M9", 349.760, 84.000],
   ["M9", 349.760, 90.000],
+  ["M9", 349.760, 96.000],
+  ["M9", 338.960, 84.000],
   ["M9", 338.960, 90.000],
+  ["M9", 338.960, 96.000],
+  ["M9", 349.760, 156.000],
   ["M9", 349.760, 162.000],
+  ["M9", 349.760, 168.000],
+  ["M9", 338.960, 156.000],
   ["M9", 338.960, 162.000],
+  ["M9", 338.960, 168.000],
+  ["M9", 382.160, 48.000],
   ["M9", 382.160, 54.000],
+  ["M9", 382.160, 60.000],
+  ["M9", 371.360, 48.000],
   ["M9", 371.360, 54.000],
+  ["M9", 371.360, 60.000],
+  ["M9", 382.160, 120.000],
   ["M9", 382.160, 126.000],
+  ["M9", 382.160, 132.000],
+  ["M9", 371.360, 120.000],
   ["M9", 371.360, 126.000],
+  ["M9", 371.360, 132.000],
+  ["M9", 382.160, 192.000],
   ["M9", 382.160, 198.000],
+  ["M9", 382.160, 204.000],
+  ["M9", 371.360, 192.000],
   ["M9", 371.360, 198.000],
+  ["M9", 371.360, 204.000],
+  ["M9", 414.560, 12.000],
   ["M9", 414.560, 18.000],
+  ["M9", 414.560, 24.000],
+  ["M9", 414.560, 84.000],
   ["M9", 414.560, 90.000],
+  ["M9", 414.560, 96.000],
+  ["M9", 414.560, 156.000],
   ["M9", 414.560, 162.000],
+  ["M9", 414.560, 168.000],
+  ["M9", 457.760, 48.000],
   ["M9", 457.760, 54.000],
+  ["M9", 457.760, 60.000],
+  ["M9", 446.960, 48.000],
   ["M9", 446.960, 54.000],
+  ["M9", 446.960, 60.000],
+  ["M9", 457.760, 120.000],
   ["M9", 457.760, 126.000],
+  ["M9", 457.760, 132.000],
+  ["M9", 446.960, 120.000],
   ["M9", 446.960, 126.000],
+  ["M9", 446.960, 132.000],
+  ["M9", 457.760, 192.000],
   ["M9", 457.760, 198.000],
+  ["M9", 457.760, 204.000],
+  ["M9", 446.960, 192.000],
   ["M9", 446.960, 198.000],
+  ["M9", 446.960, 204.000],
+  ["M9", 490.160, 12.000],
   ["M9", 490.160, 18.000],
+  ["M9", 490.160, 24.000],
+  ["M9", 479.360, 12.000],
   ["M9", 479.360, 18.000],
+  ["M9", 479.360, 24.000],
+  ["M9", 490.160, 84.000],
   ["M9", 490.160, 90.000],
+  ["M9", 490.160, 96.000],
+  ["M9", 479.360, 84.000],
   ["M9", 479.360, 90.000],
+  ["M9", 479.360, 96.000],
+  ["M9", 490.160, 156.000],
   ["M9", 490.160, 162.000],
+  ["M9", 490.160, 168.000],
+  ["M9", 479.360, 156.000],
   ["M9", 479.360, 162.000],
+  ["M9", 479.360, 168.000],
+  ["M9", 522.560, 48.000],
   ["M9", 522.560, 54.000],
+  ["M9", 522.560, 60.000],
+  ["M9", 522.560, 120.000],
   ["M9", 522.560, 126.000],
+  ["M9", 522.560, 132.000],
+  ["M9", 522.560, 192.000],
   ["M9", 522.560, 198.000],
+  ["M9", 522.560, 204.000],
+  ["M9", 565.760, 12.000],
   ["M9", 565.760, 18.000],
+  ["M9", 565.760, 24.000],
+  ["M9", 554.960, 12.000],
   ["M9", 554.960, 18.000],
+  ["M9", 554.960, 24.000],
+  ["M9", 565.760, 84.000],
   ["M9", 565.760, 90.000],
+  ["M9", 565.760, 96.000],
+  ["M9", 554.960, 84.000],
   ["M9", 554.960, 90.000],
+  ["M9", 554.960, 96.000],
+  ["M9", 565.760, 156.000],
   ["M9", 565.760, 162.000],
+  ["M9", 565.760, 168.000],
+  ["M9", 554.960, 156.000],
   ["M9", 554.960, 162.000],
+  ["M9", 554.960, 168.000],
 ]
 sources.VDDA = [["M8", 1.000, 178.496]]
 sources.VSSA = [["M8", 1.000, 202.496]]

@@ -72,6 +72,47 @@ estimate_parasitics -placement
 puts [format "cts: clk_axi delayed by %d buffers, mean arrivals at SS clk_core %.1f ps, clk_axi %.1f ps" \
     $count [mean_clock_arrival clk_core SS] [mean_clock_arrival clk_axi SS]]
 
+# Test clock delay
+# In shift the test clock enters the clk_axi mux directly and would reach the AXI registers without
+# the divider's delay, well before the core registers. As many clock buffers as that delay takes
+# are put on the mux's test clock input, so that shift keeps the balance of functional mode. Of
+# the two inputs that take two pins of the mux gate each, the one the divider path drives is the
+# divided clock and the other the test clock.
+set axi_gate [sta::sta_to_db_inst [get_cells -of_objects [clock_mux_output u_ctrl.u_clocks.u_mux_axi]]]
+set gate_name [get_full_name [sta::db_inst_to_sta $axi_gate]]
+set divider_names [lmap inst $divider_path { $inst getName }]
+set pins_by_net {}
+foreach iterm [$axi_gate getITerms] {
+    if {[$iterm isInputSignal]} {
+        dict lappend pins_by_net [$iterm getNet] $gate_name/[[$iterm getMTerm] getName]
+    }
+}
+set test_pins {}
+set divider_pin {}
+dict for {net names} $pins_by_net {
+    if {[llength $names] != 2} continue
+    if {[[[$net getFirstOutput] getInst] getName] in $divider_names} {
+        set divider_pin [lindex $names 0]
+    } else {
+        set test_pins $names
+    }
+}
+if {![llength $test_pins] || $divider_pin eq ""} {
+    error "cts: the clk_axi mux gate's test clock and divider inputs were not found"
+}
+set divider_delay [expr {[get_property [get_pins $divider_pin] arrival_max_rise] - \
+    [get_property [clock_mux_output u_ctrl.u_clocks.u_mux_core] arrival_max_rise]}]
+set sample [lindex [get_cells clk_axi_delay*] 0]
+set buffer_delay [expr {[get_property [get_pins -of_objects $sample -filter "direction == output"] arrival_max_rise] - \
+    [get_property [get_pins -of_objects $sample -filter "direction == input"] arrival_max_rise]}]
+set test_delays [expr {round($divider_delay / $buffer_delay)}]
+for {set index 0} {$index < $test_delays} {incr index} {
+    insert_buffer -load_pins $test_pins -buffer_cell $clock_delay_buffer -buffer_name test_clk_delay \
+        -net_name test_clk_delay
+}
+detailed_placement
+puts [format "cts: the divider adds %.1f ps, matched by %d buffers on the test clock" $divider_delay $test_delays]
+
 set_dont_use *_ASAP7_75t_SL
 
 estimate_parasitics -placement

@@ -38,11 +38,12 @@ set partition_y [expr {[snap [expr {$core_margin + $buffer_rows * 0.27 + $macro_
 set band_bottom [expr {$partition_y + $partition_height}]
 
 # PLL
-# Within 20 um of the west edge, at the height of the clock trunk in the top band.
+# Its halo reaches the west edge, so that its supply straps stay short, and it stands at the height
+# of the clock trunk in the top band.
 set pll [[ord::get_db_block] findInst $pll_instance]
 set pll_width [microns [[$pll getMaster] getWidth]]
 set pll_height [microns [[$pll getMaster] getHeight]]
-set pll_x [snap [expr {$core_margin + $pll_halo}] $macro_grid]
+set pll_x [expr {[snap $pll_halo $macro_grid] + $macro_grid}]
 set pll_y [snap [expr {($band_bottom + $core_top - $pll_height) / 2}] $macro_grid]
 place_macro -macro_name $pll_instance -location [list $pll_x $pll_y] -orientation R0 -exact
 $pll setPlacementStatus FIRM

@@ -73,30 +73,43 @@ foreach blockage $blockages {
 
 # PLL supply
 # VDDA and VSSA run from their own west pins to the PLL's west pins on the pins' own layer and
-# touch nothing of the core grid. Each strap is as wide as the layer allows.
+# touch nothing of the core grid. Each strap is as wide as the layer allows, and a strap of the
+# same width on the layer above runs over it, joined by a via array, to halve the analog rail's drop.
 set strap_half [expr {round($analog_strap_width / 2 * $dbu)}]
+set via_pitch [expr {round(0.228 * $dbu)}]
+set via_margin [expr {round(0.2 * $dbu)}]
 foreach {net_name kind} {VDDA POWER VSSA GROUND} {
     set net [$block findNet $net_name]
     $net setSpecial
     $net setSigType $kind
     set iterm [$pll findITerm $net_name]
     set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set upper [[$layer getUpperLayer] getUpperLayer]
     set pin_box [$iterm getBBox]
     set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set y0 [expr {$centre - $strap_half}]
+    set y1 [expr {$centre + $strap_half}]
     set wire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $wire $layer 0 [expr {$centre - $strap_half}] [$pin_box xMax] [expr {$centre + $strap_half}] STRIPE
+    odb::dbSBox_create $wire $layer 0 $y0 [$pin_box xMax] $y1 STRIPE
+    odb::dbSBox_create $wire $upper 0 $y0 [$pin_box xMax] $y1 STRIPE
+    set via [$tech findVia VIA[string index [$layer getName] 1][string index [$upper getName] 1]]
+    for {set x [expr {$via_margin}]} {$x < [$pin_box xMax] - $via_margin} {incr x $via_pitch} {
+        for {set y [expr {$y0 + $via_margin}]} {$y < $y1 - $via_margin} {incr y $via_pitch} {
+            odb::dbSBox_create $wire $via $x $y STRIPE
+        }
+    }
     set bterm [odb::dbBTerm_create $net $net_name]
     $bterm setSigType $kind
     $bterm setIoType INOUT
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer 0 [expr {$centre - $strap_half}] [expr {2 * $dbu}] [expr {$centre + $strap_half}]
+    odb::dbBox_create $bpin $layer 0 $y0 [expr {2 * $dbu}] $y1
     $bpin setPlacementStatus FIRM
 }
 
 # Bump feed points
 # Bumps stand on a 36 um grid, VDD and VSS alternating like a chessboard, each with a 16 um pad.
-# Every M9 strap of the bump's net under its pad is fed on the pad's centre line. The list is
-# written for the sign-off configuration's power sources.
+# Every M9 strap of the bump's net under its pad is fed at three points along the pad, 6 um apart.
+# The list is written for the sign-off configuration's power sources.
 set pitch [expr {round($bump_pitch * $dbu)}]
 set pad_half [expr {round($bump_pad / 2 * $dbu)}]
 set die [$block getDieArea]
@@ -118,8 +131,12 @@ for {set column 0} {($column + 0.5) * $pitch < [$die xMax]} {incr column} {
         set y [expr {round(($row + 0.5) * $pitch)}]
         foreach strap [dict get $m9_straps $net_name] {
             lassign $strap x0 y0 x1 y1
-            if {$x1 > $x - $pad_half && $x0 < $x + $pad_half && $y0 <= $y && $y <= $y1} {
-                dict lappend sources $net_name [list [expr {($x0 + $x1) / 2}] $y]
+            if {$x1 <= $x - $pad_half || $x0 >= $x + $pad_half} continue
+            foreach offset {-6.0 0.0 6.0} {
+                set point_y [expr {$y + round($offset * $dbu)}]
+                if {$y0 <= $point_y && $point_y <= $y1} {
+                    dict lappend sources $net_name [list [expr {($x0 + $x1) / 2}] $point_y]
+                }
             }
         }
     }

@@ -24,15 +24,6 @@ set_case_analysis 0 $test_controls
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
-# Shift-mode hold at the AXI outputs
-# In shift the test clock reaches the AXI registers without the divider's delay, so against the
-# mean of all registers they are clocked some 65 ps earlier at FF than in functional mode, the only
-# mode timed here. Their outputs get 80 ps more hold for one repair, and the constraint is then
-# set back.
-set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
-set_output_delay {*}[at_mean_arrival clk_axi] -min -80 $axi_outputs
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-set_output_delay {*}[at_mean_arrival clk_axi] -min 0 $axi_outputs
 detailed_placement
 check_placement
 global_connect

@@ -29,7 +29,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {0.12 0.072 5.4 0.3}
 set strap_m6 {0.288 0.096 5.4 0.513}
-set strap_m7 {0.544 4.856 10.8 2.0}
+set strap_m7 {0.544 2.156 5.4 2.0}
 set strap_m8 {1.6 3.8 10.8 2.0}
 set strap_m9 {1.6 3.8 10.8 2.0}
 set register_file_strap_m5 {0.12 0.72 1.68 1.0}
