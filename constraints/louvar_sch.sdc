@@ -119,6 +119,8 @@ if {$mode eq "shift"} {
     # In test mode the sequencer holds the PLL in reset with its controls unchanged and waits for
     # a lock that never comes, so pll_ready and the applied setting stay still while the chains
     # shift. None of these flops is on a chain, and what they feed is bypassed or takes scan data.
+    # The testbench's test mode run checks this: the PLL model stops the run if a control moves
+    # while its reset is high, and PLL_STATUS and STATUS.PLL_READY must read the same throughout.
     set_false_path -from [get_pins {u_ctrl.u_pll_seq.pll_ready*/CLK u_ctrl.u_pll_seq.pll_refdiv*/CLK u_ctrl.u_pll_seq.pll_fbdiv*/CLK u_ctrl.u_pll_seq.pll_bandwidth*/CLK}]
 
 } else {

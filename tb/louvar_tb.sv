@@ -1444,6 +1444,10 @@ module louvar_tb;
     rebase_drops();
     reg_expect(ID, ID_VALUE, "ID in test mode");
     reg_expect(PLL_STATUS, 32'h0, "PLL_STATUS LOCK low with the PLL held in reset", LOCK);
+
+    // The sequencer's outputs stay still in test mode, which the shift mode's timing relies on
+    reg_read(PLL_STATUS, data);
+    reg_expect(STATUS, 32'h0, "STATUS PLL_READY low in test mode", 32'h1);
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < ports; i++) begin
         void'(ingress.push(i, (i + 3 + k) % PORTS, NORMAL, GOOD));
@@ -1451,6 +1455,8 @@ module louvar_tb;
     end
     drain(400, "capture in test mode");
     scoreboard.check(scoreboard.received == 32, $sformatf("%0d cells moved in test mode", scoreboard.received));
+    reg_expect(PLL_STATUS, data, "PLL_STATUS unchanged through test mode traffic");
+    reg_expect(STATUS, 32'h0, "STATUS PLL_READY still low after test mode traffic", 32'h1);
 
     // Back to the functional mode through rst_n
     reset_allowed = 1;
