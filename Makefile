@@ -67,9 +67,9 @@ abstract-pg:
 	test -n "$(PG_LATEST)" || $(MAKE) floorplan-pg
 	$(MAKE) $(PG)/abstract/louvar_pg.lef PG_ABSTRACT_FROM=$(or $(PG_LATEST),$(PG)/1_floorplan.odb)
 
-$(PG)/abstract/louvar_pg.lef: $(PG_ABSTRACT_FROM) flow/pg/abstract.tcl $(PG_FLOW) FORCE
+$(PG)/abstract/louvar_pg.lef: $(PG_ABSTRACT_FROM) flow/common/abstract.tcl $(PG_FLOW) FORCE
 	for corner in SS TT FF; do \
-	  $(call layout,flow/pg/abstract.tcl,$(PG)/logs/abstract_$$corner.log,$(PG_ENV) \
+	  $(call layout,flow/common/abstract.tcl,$(PG)/logs/abstract_$$corner.log,$(PG_ENV) \
 	    ABSTRACT_FROM=$(PG_ABSTRACT_FROM) ABSTRACT_CORNER=$$corner CORNERS=$$corner ABSTRACT_VIEW=1) || exit 1; \
 	done
 

@@ -1,4 +1,4 @@
-# Port group abstract: LEF and one corner's Liberty, from the latest stage
+# Abstract of a level: LEF and one corner's Liberty, from the latest stage
 
 source $::env(FLOW_DIR)/common/setup.tcl
 
