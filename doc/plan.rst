@@ -698,7 +698,7 @@ the first synthesis and again at the first placement of both levels, and
 placement gave 24,309 cells in a partition and 32,162 at the top, 129,398 in
 all. Synthesis of the partition at 48 took 2,780 cells off each copy, so
 ``CELLS`` is 48, and the first placement then gave 21,434 and 33,249 cells,
-118,985 in all. The final layouts hold 24,827 and 41,263 cells (140,571), the
+118,985 in all. The final layouts hold 24,827 and 43,515 cells (142,823), the
 rest being clock trees and hold buffers, most of them at the 32 memories' inputs.
 The run record "Cell count and CELLS" gives the counts.
 

@@ -34,7 +34,7 @@ The top grew by about 1,100 cells over the same time, mostly from the third cros
 (528 flops). The first-placement total of 118,985 is within 1% of the plan.
 
 After the clock trees, hold repair and routing the final layouts hold 24,827 cells in each
-partition (pg-05) and 41,263 at the top (top-12), 140,571 in all. The difference from the
-first placement is almost all hold buffers, about 3,000 in each partition and 7,700 at the
+partition (pg-05) and 43,515 at the top (top-17), 142,823 in all. The difference from the
+first placement is almost all hold buffers, about 3,000 in each partition and 7,800 at the
 top, most of them at the inputs of the 32 memories, whose views ask for about 50 ps of hold
 at every corner.
