@@ -66,3 +66,4 @@ top-17,louvar_sch,placement,80.7,0,-26.1,,,4587,33106,M7 links at 5.4 um pitch
 top-17,louvar_sch,clock tree,57.3,0,5.5,,,5182,40448,9 delay buffers on clk_axi and 3 on the test clock
 top-17,louvar_sch,routing,60.9,0,10.4,,0,,,global route estimate
 top-17,louvar_sch,finish,100.7,0,0.4,,0,5365,43515,extracted; 7838 hold buffers; SLVT 1.2%; flat insertion 435 to 493 ps, skew 58 ps
+top-17,louvar_sch,sign-off,136.7,0,7.7,,0,5410,43860,SIGNOFF OPEN: 28 checks pass; crossings open on the test-mode reset bypass; IR VDD 1.54% VSS 2.37% VDDA 1.40%

@@ -44,3 +44,24 @@ Sign-off on top-17 passes placement, structure, grid, macros, parasitics, routin
 slack (48 of 48), clocks, electrical, sdc, constrained, exceptions, power and IR. It fails
 crossings on rst_n, which reaches every core flop's synchronous reset through the third term of
 the test-mode reset mux (1,022 endpoints). DRC and LVS were not run, since the top has no GDS yet.
+
+Whole sign-off of top-17
+------------------------
+
+The whole run on top-17, with the partition's passing run beside it, gave::
+
+    PASS  slack        48 of 48 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           4 of 4 items passed
+    PASS  levels       1 of 1 items passed
+    OPEN  crossings    11 of 12 items passed
+    SIGNOFF OPEN louvar_sch (not signed off): 28 passed; open: crossings
+
+Setup slack is +136.7 ps at SS and hold +7.7 ps at FF, power 213.6 mW at TT, and the static
+drop 1.54% on VDD, 2.37% on VSS and 1.40% on VDDA and VSSA. The one open item is the
+test-mode reset bypass, which synthesis maps to an OA222 whose redundant third term joins
+``rst_n`` to the core's reset in functional mode. The fix is a reset mux that maps without
+that term, an RTL change left for the next run. The project's own flat timing found the
+shift mode's hold at FF 24 ps short at ``axi_rdata``, against the mean clock arrival over
+both levels, which the top alone does not see.
