@@ -29,6 +29,7 @@
     "files": [
       "rtl/common/clock_mux.sv",
       "rtl/common/reset_sync.sv",
+      "rtl/common/test_reset_gate.sv",
       "rtl/common/sync_bit.sv",
       "rtl/common/regfile_128x64.sv",
       "rtl/top/ctrl_clocks.sv",

@@ -41,7 +41,7 @@ $(TOP)/synth/files.f: $(TOP_RTL)
 	printf '%s\n' $(TOP_RTL) > $@
 
 $(TOP)/synth/synth.v: $(TOP)/synth/files.f $(TOP_SDC) tools/synth.tcl | top-views $(TOP_REGFILE_LEF)
-	$(call synthesize,$(TOP_NAME),$(TOP)/synth/files.f,$(TOP_SDC),$(TOP)/synth,$(TOP_MACROS),$(TOP_REGFILE_LIB) $(TOP_LIBS_SS),rst_n rst_axi_n,clock_mux)
+	$(call synthesize,$(TOP_NAME),$(TOP)/synth/files.f,$(TOP_SDC),$(TOP)/synth,$(TOP_MACROS),$(TOP_REGFILE_LIB) $(TOP_LIBS_SS),rst_n rst_axi_n,clock_mux test_reset_gate)
 
 # The partition's views are made by its own targets. The top follows their dates by the absolute
 # path, which names no rule, so that asking for the top does not rebuild them.

@@ -3,6 +3,11 @@
 // its own clock. In test_mode the logic takes rst_n directly, so that capture
 // sees the logic and not the synchronizers or pll_ready. The divider's chain is
 // longer, because the AXI domain needs clk_axi to take its own reset.
+//
+// The test-mode reset is formed once, in a gate that synthesis keeps apart, and
+// each domain's reset is that gate's output OR its own clocked reset while
+// test_mode is low. Written as a multiplexer, the choice was mapped to a gate
+// whose redundant third term joined rst_n to the functional reset.
 
 module ctrl_resets (
   input  logic clk_core,
@@ -34,6 +39,13 @@ module ctrl_resets (
   logic axi_reset_taken;
   logic [DIVIDER_STAGES-1:0] div_stage;
   logic [1:0] ref_stage;
+  logic test_reset;
+
+  test_reset_gate u_test_reset (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .test_reset (test_reset)
+  );
 
   // Core domain
   reset_sync u_sync_core (
@@ -46,7 +58,7 @@ module ctrl_resets (
     core_stage <= {core_stage[0], ~core_sync_n};
   end
 
-  assign rst_core = test_mode ? ~rst_n : core_stage[1];
+  assign rst_core = test_reset | (~test_mode & core_stage[1]);
 
   // AXI domain
   assign axi_source_n = rst_n & pll_ready & rst_axi_n;
@@ -61,7 +73,7 @@ module ctrl_resets (
     axi_stage <= {axi_stage[0], ~axi_sync_n};
   end
 
-  assign rst_axi = test_mode ? ~rst_n : axi_stage[1];
+  assign rst_axi = test_reset | (~test_mode & axi_stage[1]);
 
   // PLL_CFG and the relock toggle outlive the AXI reset, so they take writes only
   // once the AXI logic has had one clocked reset since its sources asserted. After
@@ -88,7 +100,7 @@ module ctrl_resets (
     div_stage <= {div_stage[DIVIDER_STAGES-2:0], ~div_sync_n};
   end
 
-  assign rst_div = test_mode ? ~rst_n : div_stage[DIVIDER_STAGES-1];
+  assign rst_div = test_reset | (~test_mode & div_stage[DIVIDER_STAGES-1]);
 
   // Reference domain
   reset_sync u_sync_ref (
@@ -101,6 +113,6 @@ module ctrl_resets (
     ref_stage <= {ref_stage[0], ~ref_sync_n};
   end
 
-  assign rst_ref = test_mode ? ~rst_n : ref_stage[1];
+  assign rst_ref = test_reset | (~test_mode & ref_stage[1]);
 
 endmodule
