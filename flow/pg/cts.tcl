@@ -93,6 +93,72 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 flow_hook after_sdc
+
+# Trunk balance
+# The tree builder balances each trunk's tree on its own, and in pg-05 the registers behind the
+# west trunk were clocked about 20 ps after those behind the east one at SS (13 ps at FF). Every
+# interface spans both halves, so that difference went straight into the port-register spread.
+# Clock buffers in series ahead of the earlier trunk's buffer make it up, on placement estimates.
+proc registers_behind {inst} {
+    set found {}
+    set insts [list $inst]
+    while {[llength $insts]} {
+        set insts [lassign $insts inst]
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match BUF* [[$load getMaster] getName]]} {
+                lappend insts $load
+            } else {
+                lappend found [string map {\\ ""} [$load getName]]
+            }
+        }
+    }
+    return $found
+}
+
+proc trunk_means {} {
+    set block [ord::get_db_block]
+    set arrivals [dict get [::clock_arrival::sinks [lindex [all_clocks] 0]] SS]
+    set by_cell {}
+    dict for {pin time} $arrivals {
+        set name [get_full_name $pin]
+        dict set by_cell [string range $name 0 [string last / $name]-1] $time
+    }
+    set means {}
+    foreach side {west east} {
+        set times {}
+        foreach cell [registers_behind [$block findInst clock_trunk_buffer_$side]] {
+            if {[dict exists $by_cell $cell]} { lappend times [dict get $by_cell $cell] }
+        }
+        dict set means $side [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    return $means
+}
+
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+set trunk_delays 0
+while 1 {
+    set means [trunk_means]
+    set gap [expr {[dict get $means west] - [dict get $means east]}]
+    puts [format "cts: trunk means at SS west %.1f ps, east %.1f ps" [dict get $means west] [dict get $means east]]
+    if {abs($gap) <= $trunk_balance_ps} break
+    if {$trunk_delays == 6} {
+        error "cts: six delay buffers leave the trunks [format %.1f $gap] ps apart"
+    }
+    set early [expr {$gap > 0 ? "east" : "west"}]
+    insert_buffer -load_pins [list clock_trunk_buffer_$early/A] -buffer_cell $clock_delay_buffer \
+        -buffer_name trunk_delay_$early -net_name trunk_delay_$early
+    incr trunk_delays
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $trunk_delays delay buffers balance the trunks"
+
 set_dont_use *_ASAP7_75t_SL
 
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/port_skew.tcl
 source $::env(FLOW_DIR)/pg/settings.tcl
 
 read_stage 5_cts
@@ -13,6 +14,14 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # Global route
 global_route -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Port registers
+# Each interface's registers must stay within 25 ps of their own mean at SS and FF. In pg-05 a
+# few north port registers that placement put near the south edge were clocked 30.5 ps after
+# their interface's mean once routed. They are moved to nearby leaves here, on global-route
+# wires, which placement estimates read too coarsely to pick them.
+set port_spread [balance_port_registers $interfaces $port_balance_target_ps $port_move_ps $port_move_radius 2]
+puts [format "route: port registers within %.1f ps of their interface's mean on global routes" $port_spread]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

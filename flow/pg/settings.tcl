@@ -34,7 +34,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DL
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+# The two trunks' registers are balanced to within this at SS, half a delay buffer.
+set trunk_balance_ps 7
 set clock_max_skew 25
+# Where an interface's registers spread more than port_balance_target_ps from their mean, those
+# farther from it than port_move_ps move to a leaf within port_move_radius um that is clocked
+# nearer the mean.
+set port_balance_target_ps 18
+set port_move_ps 10
+set port_move_radius 30
 set interfaces {
     ingress {in_*}
     north {req_vector* gnt_* dep_* evt_drop* cfg_voq_limit*}
