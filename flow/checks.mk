@@ -1,6 +1,6 @@
 # The project's own checks on the final databases of both levels
 
-.PHONY: own-checks check-flat check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda
+.PHONY: own-checks check-flat check-flat-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_MACRO_LEFS = $(TOP_REGFILE_LEF) $(PG_MACRO_LEFS) macros/louvar_pll/louvar_pll.lef
@@ -11,22 +11,45 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP) PG_DIR=$(PG) SDC_FILE=$(
 
 own-checks:
 	status=0; \
-	for check in check-flat check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda; do \
+	for check in check-flat check-flat-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
 # Flat timing of both levels, one session for each mode and corner
+# These sessions run in OpenROAD, whose timer the sign-off helper for port budgets reads through
+# OpenSTA's own commands. In the router the helper reads report_arrival, whose late arrival at a
+# register's clock pin in shift mode also held data from ref_clk (an input timed against
+# clk_test there) through the clock muxes' redundant term: it put the mean clock arrival at
+# 2,000 ps and took the latest register as the reference of every port (run top-17).
+# $(call flat_session,LOG,ENVIRONMENT)
+flat_session = mkdir -p $(dir $(1)) && \
+  $(2) $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(1) flow/checks/flat_session.tcl > $(1).out 2>&1 \
+  || { tail -40 $(1); false; } && \
+  $(TOOLS_DIR)/check_log.sh $(1)
+
 check-flat: $(CHECK_FINAL)
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for session in func:SS func:FF shift:SS shift:FF; do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
-	  $(call layout,flow/checks/flat_session.tcl,$(CHECKS_DIR)/flat_$${mode}_$${corner}.log,\
+	  $(call flat_session,$(CHECKS_DIR)/flat_$${mode}_$${corner}.log,\
 	    $(CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECKS=slack) || status=1; \
 	  grep -h "^FIGURE\|^FAIL\|^FLAT" $(CHECKS_DIR)/flat_$${mode}_$${corner}.log.out; \
 	done; \
 	test $$status -eq 0 && echo "CHECK FLAT TIMING PASS" || { echo "CHECK FLAT TIMING FAIL"; exit 1; }
+
+# The flat check must fail on constraints with a 900 ps core clock, which the layout misses.
+check-flat-fault: $(CHECK_FINAL)
+	mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/clock_fault_sdc.py $(TOP_SDC) $(CHECKS_DIR)/cases/fast_clock.sdc --period 900
+	if $(call flat_session,$(CHECKS_DIR)/flat_fault.log,\
+	    $(CHECK_ENV) SDC_FILE=$(CHECKS_DIR)/cases/fast_clock.sdc CHECK_MODE=func CHECK_CORNER=SS CHECKS=slack); then \
+	  echo "flat check passed a 900 ps core clock"; exit 1; \
+	fi
+	grep -h "^FIGURE\|^FAIL\|^FLAT" $(CHECKS_DIR)/flat_fault.log.out
+	grep -q "^FLAT func_SS FAIL" $(CHECKS_DIR)/flat_fault.log.out
+	echo "CHECK FLAT FAULT PASS: the flat check fails a 900 ps core clock"
 
 # Insertion delay, skew and port-register skew, in flat sessions of the functional mode
 check-clocks: $(CHECK_FINAL)
