@@ -11,6 +11,16 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
+# Sources by content
+# Stages depend on the digests of their sources, not on the sources' dates. A digest is written
+# again only when its file's content changes, so a new checkout of unchanged files rebuilds
+# nothing that the build folder already holds.
+DIGESTS := $(BUILD)/digest
+digest = $(patsubst %,$(DIGESTS)/%.md5,$(1))
+$(DIGESTS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
 .PHONY: all model bench signoff ci clean \
         synth-pg floorplan-pg pdn-pg scan-pg place-pg cts-pg route-pg finish-pg abstract-pg \
         picture-pg equivalence-pg check-floorplan-pg early-pg
@@ -30,32 +40,32 @@ PG_ENV = DESIGN=$(PG_TOP) BLOCK_DIR=$(PG) SDC_FILE=$(PG_SDC) FLOW_DIR=$(CURDIR)/
   MACRO_LEFS="$(PG_MACRO_LEFS)" MACRO_LIBS="$(PG_MACRO_LIBS)"
 PG_FLOW := $(wildcard flow/common/*.tcl) flow/pg/settings.tcl
 
-$(PG)/synth/files.f: $(PG_RTL)
+$(PG)/synth/files.f: $(call digest,$(PG_RTL))
 	mkdir -p $(dir $@)
 	printf '%s\n' $(PG_RTL) > $@
 
-$(PG)/synth/synth.v: $(PG)/synth/files.f $(PG_SDC) tools/synth.tcl
+$(PG)/synth/synth.v: $(PG)/synth/files.f $(call digest,$(PG_SDC) tools/synth.tcl)
 	$(call synthesize,$(PG_TOP),$(PG)/synth/files.f,$(PG_SDC),$(PG)/synth,$(PG_MACROS),$(PG_MACRO_LIBS),rst)
 
-$(PG)/1_floorplan.odb: $(PG)/synth/synth.v flow/pg/floorplan.tcl $(PG_FLOW)
+$(PG)/1_floorplan.odb: $(PG)/synth/synth.v $(call digest,flow/pg/floorplan.tcl $(PG_FLOW))
 	$(call layout,flow/pg/floorplan.tcl,$(PG)/logs/1_floorplan.log,$(PG_ENV))
 
-$(PG)/2_pdn.odb: $(PG)/1_floorplan.odb flow/pg/pdn.tcl $(PG_FLOW)
+$(PG)/2_pdn.odb: $(PG)/1_floorplan.odb $(call digest,flow/pg/pdn.tcl $(PG_FLOW))
 	$(call layout,flow/pg/pdn.tcl,$(PG)/logs/2_pdn.log,$(PG_ENV))
 
-$(PG)/3_scan.odb: $(PG)/2_pdn.odb flow/pg/scan.tcl $(PG_FLOW)
+$(PG)/3_scan.odb: $(PG)/2_pdn.odb $(call digest,flow/pg/scan.tcl $(PG_FLOW))
 	$(call layout,flow/pg/scan.tcl,$(PG)/logs/3_scan.log,$(PG_ENV))
 
-$(PG)/4_place.odb: $(PG)/3_scan.odb flow/pg/place.tcl $(PG_FLOW)
+$(PG)/4_place.odb: $(PG)/3_scan.odb $(call digest,flow/pg/place.tcl $(PG_FLOW))
 	$(call layout,flow/pg/place.tcl,$(PG)/logs/4_place.log,$(PG_ENV))
 
-$(PG)/5_cts.odb: $(PG)/4_place.odb flow/pg/cts.tcl $(PG_FLOW)
+$(PG)/5_cts.odb: $(PG)/4_place.odb $(call digest,flow/pg/cts.tcl $(PG_FLOW))
 	$(call layout,flow/pg/cts.tcl,$(PG)/logs/5_cts.log,$(PG_ENV))
 
-$(PG)/6_route.odb: $(PG)/5_cts.odb flow/pg/route.tcl $(PG_FLOW)
+$(PG)/6_route.odb: $(PG)/5_cts.odb $(call digest,flow/pg/route.tcl $(PG_FLOW))
 	$(call layout,flow/pg/route.tcl,$(PG)/logs/6_route.log,$(PG_ENV))
 
-$(PG)/7_final.odb: $(PG)/6_route.odb flow/pg/finish.tcl $(PG_FLOW)
+$(PG)/7_final.odb: $(PG)/6_route.odb $(call digest,flow/pg/finish.tcl $(PG_FLOW) scripts/merge_gds.sh)
 	$(call layout,flow/pg/finish.tcl,$(PG)/logs/7_finish.log,$(PG_ENV))
 	scripts/merge_gds.sh $(PG_TOP) $(PG)/7_final.def $(PG)/7_final.gds $(PG_MACRO_LEFS)
 
@@ -67,7 +77,7 @@ abstract-pg:
 	test -n "$(PG_LATEST)" || $(MAKE) floorplan-pg
 	$(MAKE) $(PG)/abstract/louvar_pg.lef PG_ABSTRACT_FROM=$(or $(PG_LATEST),$(PG)/1_floorplan.odb)
 
-$(PG)/abstract/louvar_pg.lef: $(PG_ABSTRACT_FROM) flow/common/abstract.tcl $(PG_FLOW) FORCE
+$(PG)/abstract/louvar_pg.lef: $(PG_ABSTRACT_FROM) $(call digest,flow/common/abstract.tcl $(PG_FLOW)) FORCE
 	for corner in SS TT FF; do \
 	  $(call layout,flow/common/abstract.tcl,$(PG)/logs/abstract_$$corner.log,$(PG_ENV) \
 	    ABSTRACT_FROM=$(PG_ABSTRACT_FROM) ABSTRACT_CORNER=$$corner CORNERS=$$corner ABSTRACT_VIEW=1) || exit 1; \

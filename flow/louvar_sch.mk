@@ -36,35 +36,35 @@ $(TOP_REGFILE_LEF): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 	sed '/^  OBS/,/^  END/ s/RECT 0.1 0 8.260 33.600/RECT 0 0 8.360 33.600/' $< > $@
 	test `grep -c 'RECT 0 0 8.360 33.600' $@` -eq 4
 
-$(TOP)/synth/files.f: $(TOP_RTL)
+$(TOP)/synth/files.f: $(call digest,$(TOP_RTL))
 	mkdir -p $(dir $@)
 	printf '%s\n' $(TOP_RTL) > $@
 
-$(TOP)/synth/synth.v: $(TOP)/synth/files.f $(TOP_SDC) tools/synth.tcl | top-views $(TOP_REGFILE_LEF)
+$(TOP)/synth/synth.v: $(TOP)/synth/files.f $(call digest,$(TOP_SDC) tools/synth.tcl) | top-views $(TOP_REGFILE_LEF)
 	$(call synthesize,$(TOP_NAME),$(TOP)/synth/files.f,$(TOP_SDC),$(TOP)/synth,$(TOP_MACROS),$(TOP_REGFILE_LIB) $(TOP_LIBS_SS),rst_n rst_axi_n,clock_mux test_reset_gate)
 
-# The partition's views are made by its own targets. The top follows their dates by the absolute
-# path, which names no rule, so that asking for the top does not rebuild them.
-$(TOP)/1_floorplan.odb: $(TOP)/synth/synth.v flow/top/floorplan.tcl $(TOP_FLOW) $(TOP_REGFILE_LEF) \
-  $(abspath $(PG_VIEWS)/louvar_pg.lef)
+# The partition's views are made by its own targets. The top follows their content by the
+# absolute path, which names no rule, so that asking for the top does not rebuild them.
+$(TOP)/1_floorplan.odb: $(TOP)/synth/synth.v $(call digest,flow/top/floorplan.tcl $(TOP_FLOW)) $(TOP_REGFILE_LEF) \
+  $(call digest,$(abspath $(PG_VIEWS)/louvar_pg.lef $(PG_VIEWS)/louvar_pg_ss.lib $(PG_VIEWS)/louvar_pg_ff.lib))
 	$(call layout,flow/top/floorplan.tcl,$(TOP)/logs/1_floorplan.log,$(TOP_ENV))
 
-$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/top/pdn.tcl $(TOP_FLOW)
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(call digest,flow/top/pdn.tcl $(TOP_FLOW))
 	$(call layout,flow/top/pdn.tcl,$(TOP)/logs/2_pdn.log,$(TOP_ENV))
 
-$(TOP)/3_scan.odb: $(TOP)/2_pdn.odb flow/top/scan.tcl $(TOP_FLOW)
+$(TOP)/3_scan.odb: $(TOP)/2_pdn.odb $(call digest,flow/top/scan.tcl $(TOP_FLOW))
 	$(call layout,flow/top/scan.tcl,$(TOP)/logs/3_scan.log,$(TOP_ENV))
 
-$(TOP)/4_place.odb: $(TOP)/3_scan.odb flow/top/place.tcl $(TOP_FLOW)
+$(TOP)/4_place.odb: $(TOP)/3_scan.odb $(call digest,flow/top/place.tcl $(TOP_FLOW))
 	$(call layout,flow/top/place.tcl,$(TOP)/logs/4_place.log,$(TOP_ENV))
 
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb flow/top/cts.tcl $(TOP_FLOW)
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call digest,flow/top/cts.tcl $(TOP_FLOW))
 	$(call layout,flow/top/cts.tcl,$(TOP)/logs/5_cts.log,$(TOP_ENV))
 
-$(TOP)/6_route.odb: $(TOP)/5_cts.odb flow/top/route.tcl $(TOP_FLOW)
+$(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call digest,flow/top/route.tcl $(TOP_FLOW))
 	$(call layout,flow/top/route.tcl,$(TOP)/logs/6_route.log,$(TOP_ENV))
 
-$(TOP)/7_final.odb: $(TOP)/6_route.odb flow/top/finish.tcl $(TOP_FLOW)
+$(TOP)/7_final.odb: $(TOP)/6_route.odb $(call digest,flow/top/finish.tcl $(TOP_FLOW) scripts/merge_gds.sh)
 	$(call layout,flow/top/finish.tcl,$(TOP)/logs/7_finish.log,$(TOP_ENV))
 	MERGE_GDS=$(PG)/7_final.gds MERGE_EMPTY='fakeram.*|fakeregfile.*|louvar_pll' \
 	  scripts/merge_gds.sh $(TOP_NAME) $(TOP)/7_final.def $(TOP)/7_final.gds $(TOP_MACRO_LEFS)
