@@ -45,6 +45,12 @@ pg-05,louvar_pg,clock tree,9.8,0,10.0,,,9187,24347,
 pg-05,louvar_pg,routing,78.6,0,10.0,0,0,9244,24827,wire 127049 um
 pg-05,louvar_pg,finish,99.8,0,9.4,0,0,9244,24827,port registers within 30.5 ps (north at SS)
 pg-05,louvar_pg,sign-off,147.5,0,13.9,0,0,9244,24827,SIGNOFF FAIL on gatesim and record; IR drop 0.28%; port skew 29.6 ps
+pg-06,louvar_pg,synthesis,,,,,,,20106,unchanged RTL of the partition
+pg-06,louvar_pg,placement,59.8,0,-25.2,,,8919,21415,utilization 54.6%
+pg-06,louvar_pg,clock tree,3.8,0,10.0,,,9160,24087,one delay buffer balances the two trunks; 2385 hold buffers
+pg-06,louvar_pg,routing,109.3,0,10.2,0,0,9207,24413,35 port registers moved to nearer leaves on global routes
+pg-06,louvar_pg,finish,113.8,0,9.6,0,0,9207,24413,port registers within 16.3 ps (ingress at SS)
+pg-06,louvar_pg,sign-off,180.8,0,13.7,0,0,9207,24413,SIGNOFF PASS; IR drop 0.16%; sign-off port skew 26.0 ps over all registers
 top-08,louvar_sch,finish,45.3,0,3.5,,0,5271,42065,hold repair pads only ends under a 10 ps margin; 6982 hold buffers
 top-09,louvar_sch,synthesis,9,0,,,,,22035,new crossbar stage and partition views; 4788 flops
 top-09,louvar_sch,finish,-22.8,-28.5,-1.0,,0,5231,41496,clk_axi 70 ps behind clk_core once extracted; hold -9.2 ps at SS on a scan step into clk_axi
