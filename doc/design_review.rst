@@ -181,8 +181,15 @@ Bench runs are named by their plusargs, such as ``test=errors``.
      - In test mode the PLL is held in reset, and ``pll_ready`` keeps the
        functional resets asserted and scan capture reads reset values.
      - serious
-     - In test mode the reset of each domain is ``rst_n`` alone.
-     - ``test=testmode``, capture cycle in the scan shift simulation
+     - In test mode the reset of each domain is ``rst_n`` alone. The test-mode
+       reset ``test_mode AND NOT rst_n`` is formed once in a gate that
+       synthesis keeps, and each domain's reset is that gate's output OR its
+       clocked reset while ``test_mode`` is low, so that with ``test_mode``
+       held low ``rst_n`` reaches no functional reset. Written as a
+       multiplexer, the choice was mapped to a gate whose redundant third
+       term joined ``rst_n`` to the core reset (crossings check, run top-17).
+     - ``test=testmode``, capture cycle in the scan shift simulation,
+       crossings check (run top-18)
    * - L1
      - The crossbar had one stage between its input registers and the output
        registers beside the egress FIFOs, and the first routed top missed setup

@@ -1,6 +1,6 @@
 # Plane top louvar_sch: synthesis, layout stages and the top's own checks
 
-.PHONY: abstract-top handoff synth-top floorplan-top pdn-top scan-top place-top cts-top route-top finish-top \
+.PHONY: abstract-top handoff synth-top floorplan-top pdn-top scan-top place-top cts-top route-top eco-top finish-top \
         picture-top check-keepout-top check-keepout-fault-top check-insertion-top early-top top-views
 
 TOP := $(BUILD)/louvar_sch
@@ -64,7 +64,10 @@ $(TOP)/5_cts.odb: $(TOP)/4_place.odb $(call digest,flow/top/cts.tcl $(TOP_FLOW))
 $(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call digest,flow/top/route.tcl $(TOP_FLOW))
 	$(call layout,flow/top/route.tcl,$(TOP)/logs/6_route.log,$(TOP_ENV))
 
-$(TOP)/7_final.odb: $(TOP)/6_route.odb $(call digest,flow/top/finish.tcl $(TOP_FLOW) scripts/merge_gds.sh)
+$(TOP)/6_eco.odb: $(TOP)/6_route.odb $(call digest,flow/top/eco.tcl $(TOP_FLOW))
+	$(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log,$(TOP_ENV))
+
+$(TOP)/7_final.odb: $(TOP)/6_eco.odb $(call digest,flow/top/finish.tcl $(TOP_FLOW) scripts/merge_gds.sh)
 	$(call layout,flow/top/finish.tcl,$(TOP)/logs/7_finish.log,$(TOP_ENV))
 	MERGE_GDS=$(PG)/7_final.gds MERGE_EMPTY='fakeram.*|fakeregfile.*|louvar_pll' \
 	  scripts/merge_gds.sh $(TOP_NAME) $(TOP)/7_final.def $(TOP)/7_final.gds $(TOP_MACRO_LEFS)
@@ -76,6 +79,7 @@ scan-top: $(TOP)/3_scan.odb
 place-top: $(TOP)/4_place.odb
 cts-top: $(TOP)/5_cts.odb
 route-top: $(TOP)/6_route.odb
+eco-top: $(TOP)/6_eco.odb
 finish-top: $(TOP)/7_final.odb
 
 # Checks of the top's own targets
@@ -84,7 +88,7 @@ picture-top: $(TOP)/4_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/4_place.def PICTURE_PNG=doc/louvar_sch_placed.png \
 	  MACRO_LEFS="$(TOP_MACRO_LEFS)" $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
-TOP_LATEST = $(lastword $(foreach stage,4_place 6_route 7_final,$(wildcard $(TOP)/$(stage).def)))
+TOP_LATEST = $(lastword $(foreach stage,4_place 6_route 6_eco 7_final,$(wildcard $(TOP)/$(stage).def)))
 
 check-keepout-top:
 	test -n "$(TOP_LATEST)"

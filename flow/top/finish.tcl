@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/top/setup.tcl
 
-read_stage 6_route
+read_stage 6_eco
 
 filler_placement $fill_cells
 global_connect

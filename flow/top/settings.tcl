@@ -61,6 +61,9 @@ set route_top_layer M7
 # Only ends under the margin are padded, and only up to it. The margin covers the step from
 # global-route estimates to extraction, which took up to 9 ps of hold at FF.
 set hold_margin 10
+# Routed repair aims, on extracted wires
+set eco_setup_margin 10
+set eco_hold_margin 5
 set route_adjustment 0.25
 
 # Finish

@@ -1,0 +1,27 @@
+# ECO of the routed plane top: repair on extracted parasitics
+#
+# The routing stage repairs on global-route estimates, and the last setup and hold misses show
+# only once the detailed routes are extracted (top-18: -26.9 ps setup at SS on crossbar paths
+# and -0.8 ps hold at FF). The router's routed repair resizes and buffers on extracted wires,
+# routes the changed nets again, extracts again and undoes a round that loses.
+
+source $::env(FLOW_DIR)/top/setup.tcl
+
+# The stage list of read_stage predates this stage: the tree is built.
+set ::clock_tree_built 1
+read_stage 6_route
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_SL
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+repair_routed_timing -rounds 4 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer $route_top_layer -verbose 0]
+
+check_placement
+check_wiring
+check_macros
+check_supplies
+check_top_constraints
+report_stage 6_eco
+write_stage 6_eco
