@@ -1427,6 +1427,10 @@ module louvar_tb;
   // Test mode: the plane runs from test_clk, with the PLL held in reset
   task automatic test_testmode();
     logic [31:0] data;
+    logic [1:0] resp;
+    int low_cycles;
+    int bad_cycles;
+    int busy_cycles;
     reset_allowed = 1;
     rst_n = 0;
     #300.0;
@@ -1457,6 +1461,44 @@ module louvar_tb;
     scoreboard.check(scoreboard.received == 32, $sformatf("%0d cells moved in test mode", scoreboard.received));
     reg_expect(PLL_STATUS, data, "PLL_STATUS unchanged through test mode traffic");
     reg_expect(STATUS, 32'h0, "STATUS PLL_READY still low after test mode traffic", 32'h1);
+
+    // rst_n pulse with test_mode held high
+    reg_write(EG_LIMIT, 32'd11);
+    reg_expect(EG_LIMIT, 32'd11, "EG_LIMIT written in test mode");
+    reset_allowed = 1;
+    @(negedge test_clk);
+    rst_n = 0;
+    wait_down(40, "rst_n in test mode");
+    low_cycles = 0;
+    bad_cycles = 0;
+    busy_cycles = 0;
+    repeat (4) begin
+      @(negedge test_clk);
+      low_cycles++;
+      if (in_ready !== '0 || eg_ready !== '0 || in_credit !== '0 || eg_valid !== '0) begin
+        bad_cycles++;
+      end
+      if (axi_awready !== 0 || axi_wready !== 0 || axi_arready !== 0 || axi_bvalid !== 0 || axi_rvalid !== 0) begin
+        busy_cycles++;
+      end
+    end
+    scoreboard.check(bad_cycles == 0,
+                     $sformatf("in_ready, eg_ready, in_credit and eg_valid low while rst_n is low in test mode (%0d of %0d cycles not)",
+                               bad_cycles, low_cycles));
+    scoreboard.check(busy_cycles == 0,
+                     $sformatf("AXI readies and valids low while rst_n is low in test mode (%0d of %0d cycles not)",
+                               busy_cycles, low_cycles));
+    rst_n = 1;
+
+    // Read in the first cycle after release
+    axi.read(EG_LIMIT, data, resp);
+    scoreboard.check(resp === OKAY && data === 32'd16,
+                     $sformatf("first read after rst_n in test mode returns EG_LIMIT %08h, the reset value", data));
+    wait_ready(400, "after rst_n in test mode");
+    cycles(cells + 16);
+    check_credits("after rst_n in test mode");
+    reset_allowed = 0;
+    rebase_drops();
 
     // Back to the functional mode through rst_n
     reset_allowed = 1;
