@@ -14,9 +14,51 @@ set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Port buffers
+# Sign-off wants a buffer between every switching port and the logic. The ports that have one keep
+# it through the repair, and each of them must still have one after it.
+proc buffered_ports {} {
+    set names {}
+    foreach port [get_ports *] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+            if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend names [get_full_name $port]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set buffered [buffered_ports]
+if {![llength $buffered]} {
+    error "eco: no port has a buffer"
+}
+set port_buffers {}
+foreach name $buffered {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_ports $name]]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend port_buffers $cell
+        }
+    }
+}
+set_dont_touch $port_buffers
+puts "eco: [llength $buffered] ports keep their buffers"
+
 repair_routed_timing -rounds 4 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $route_top_layer -verbose 0]
+
+set unbuffered {}
+set still_buffered [buffered_ports]
+foreach name $buffered {
+    if {$name ni $still_buffered} {
+        lappend unbuffered $name
+    }
+}
+if {[llength $unbuffered]} {
+    error "eco: the repair left [llength $unbuffered] ports without a buffer: [lrange $unbuffered 0 9]"
+}
 
 check_placement
 check_wiring

@@ -94,6 +94,20 @@ foreach name {test_mode scan_en test_clk} {
     insert_buffer -net [$net getName] -buffer_cell $port_buffer \
         -buffer_name ${name}_port_buffer -net_name ${name}_buffered
 }
+
+# The repairs may take a port buffer away as a buffer of no use, and sign-off wants one on every
+# switching port (top-18 lost those of axi_wdata[13], axi_wdata[8] and axi_wstrb[0]).
+set port_buffers {}
+foreach port [get_ports *] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend port_buffers $cell
+        }
+    }
+}
+set_dont_touch $port_buffers
+puts "place: [llength $port_buffers] port buffers kept"
 global_placement -incremental -timing_driven -density $place_density
 global_connect
 
