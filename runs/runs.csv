@@ -73,3 +73,16 @@ top-17,louvar_sch,clock tree,57.3,0,5.5,,,5182,40448,9 delay buffers on clk_axi 
 top-17,louvar_sch,routing,60.9,0,10.4,,0,,,global route estimate
 top-17,louvar_sch,finish,100.7,0,0.4,,0,5365,43515,extracted; 7838 hold buffers; SLVT 1.2%; flat insertion 435 to 493 ps, skew 58 ps
 top-17,louvar_sch,sign-off,136.7,0,7.7,,0,5410,43860,SIGNOFF OPEN: 28 checks pass; crossings open on the test-mode reset bypass; IR VDD 1.54% VSS 2.37% VDDA 1.40%
+top-18,louvar_sch,synthesis,8,0,,,,,22379,test-mode reset gate kept by synthesis; 2168 registers now read as synchronous resets
+top-18,louvar_sch,placement,137.9,0,-27.6,,,,,HPWL 418 mm against 354 mm in top-17
+top-18,louvar_sch,clock tree,27.9,0,9.8,,,,,11 delay buffers on clk_axi and 3 on the test clock
+top-18,louvar_sch,routing,-96.6,-1966.3,9.2,1053,0,,,global route estimate; overflow on M6 in the top band
+top-18,louvar_sch,finish,-26.9,-104.6,-0.8,,0,,,extracted; routed wire 559 mm against 384 mm
+top-18,louvar_sch,eco,11.7,0,6.1,,0,,,routed repair on extracted wires; finish then +88.2 and +8.8
+top-18,louvar_sch,sign-off,,,,,,,,stopped in DRC: electrical (3 port buffers) and mutants (25 of 30) failed; crossings passed
+top-19,louvar_sch,placement,107.3,0,-26.6,,,4807,36292,port buffers held through repair
+top-19,louvar_sch,clock tree,50.1,0,10.0,,,5459,43270,
+top-19,louvar_sch,routing,-93.7,-2237.1,10.0,408,0,,,global route estimate
+top-19,louvar_sch,eco,-4.3,-4.3,8.0,,0,6077,51094,routed repair on extracted wires
+top-19,louvar_sch,finish,78.8,0,10.7,,0,6077,51094,extracted; flat setup +154.7 and hold +7.9 in own check
+top-19,louvar_sch,sign-off,160.3,0,13.2,,0,6123,52129,SIGNOFF PASS: 29 checks; IR VDD 1.77% VSS 2.38% VDDA 1.40%; 216.3 mW

@@ -23,16 +23,16 @@ louvar_sch,bench_plane_gbps,435.37
 louvar_sch,bench_uniform_gbps,410.43
 louvar_sch,bench_window_end_ns,3391.8
 louvar_sch,bench_window_start_ns,1886.5
-louvar_sch,cell_area_um2,5409.94
+louvar_sch,cell_area_um2,6122.89
 louvar_sch,core_area_um2,128877
 louvar_sch,die_area_um2,132480
-louvar_sch,excepted_endpoints,4924
+louvar_sch,excepted_endpoints,2724
 louvar_sch,exceptions,20
-louvar_sch,hold_slack_ns,0.007713
+louvar_sch,hold_slack_ns,0.013241
 louvar_sch,max_delays_ns,16.528
 louvar_sch,period_ns,10
-louvar_sch,power_mw,213.596
-louvar_sch,setup_slack_ns,0.136679
-louvar_sch,synth_cells,22014
-louvar_sch,timed_endpoints,24354
-louvar_sch,wire_length_um,384188
+louvar_sch,power_mw,216.288
+louvar_sch,setup_slack_ns,0.160332
+louvar_sch,synth_cells,22358
+louvar_sch,timed_endpoints,24356
+louvar_sch,wire_length_um,551136
