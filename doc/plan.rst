@@ -436,20 +436,21 @@ Floorplan
      - contents
    * - die
      - 576 x 230 um
-     - long side east-west, fixed at RTL freeze
+     - long side east-west, fixed at RTL freeze (132,480 um2)
    * - west column
      - 80 x 230 um
      - PLL and its halo, registers, sequencer, clock root, west pins
    * - port groups
-     - four of 115 x 160 um
+     - four of 115 x 146.88 um
      - a row along the south edge, channels of 12 um at most
    * - top band
-     - 496 x 65 um
+     - 496 x 77 um
      - crossbar, scheduler at the centre, register files on the north edge
 
 The die is 80 + 4 x 115 + 3 x 12 = 576 um wide. Its height is the port groups'
 160 um and the top band's 65 um with a 5 um channel between them, 230 um in
-all, which gives the required 2.5:1. Each port group stands below the egress
+all, which gives the required 2.5:1. The port groups were built 146.88 um tall (see the
+sizes below), which leaves the top band 77 um above them. Each port group stands below the egress
 ports of the same numbers, and a port's ingress and egress pins are roughly in
 one column.
 
@@ -706,6 +707,9 @@ One SRAM is 16.72 x 84.0 um (1,404 um2), and the four of a port group take
 5,618 um2. At an average of about 0.17 um2 a placed cell (a quarter of them
 scan flops of 0.36 um2), 25,000 cells take about 4,250 um2. At 54% utilization
 the port group needs 18,270 um2, and 115 x 160 um gives 18,400 um2 (53.6%). The
+cells came out smaller than this estimate, and the port group was built at 115 x 146.88 um
+(16,891 um2), where the first placement filled 54.6% of its core. The outline was fixed there
+at RTL freeze: the die is 576 x 230 um (132,480 um2) and each port group 115 x 146.88 um. The
 top's 18,000 cells and the register files (16 x 281 um2) fill about 16% of the
 west column and top band, which are set by the port groups and the routing of
 the 1,024 crossbar bits.
