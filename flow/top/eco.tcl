@@ -2,8 +2,7 @@
 #
 # The routing stage repairs on global-route estimates, and the last setup and hold misses show
 # only once the detailed routes are extracted (top-18: -26.9 ps setup at SS on crossbar paths
-# and -0.8 ps hold at FF). The router's routed repair resizes and buffers on extracted wires,
-# routes the changed nets again, extracts again and undoes a round that loses.
+# and -0.8 ps hold at FF).
 
 source $::env(FLOW_DIR)/top/setup.tcl
 
@@ -45,9 +44,14 @@ foreach name $buffered {
 set_dont_touch $port_buffers
 puts "eco: [llength $buffered] ports keep their buffers"
 
-repair_routed_timing -rounds 4 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer $route_top_layer -verbose 0]
+# Routed repair
+# The router's own command for it is kept with the other hooks. A router without that hook needs
+# an ECO of its own here, so the stage stops rather than pass the layout on unrepaired.
+set routed_repair_done 0
+flow_hook routed_repair
+if {!$routed_repair_done} {
+    error "eco: no routed repair was run"
+}
 
 set unbuffered {}
 set still_buffered [buffered_ports]
