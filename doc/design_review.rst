@@ -110,7 +110,9 @@ Bench runs are named by their plusargs, such as ``test=errors``.
      - serious
      - An M6 trunk with a non-default rule and low-Vt buffers at both levels,
        with shares of 290 ps and 270 ps.
-     - first clock tree, flat insertion-delay script
+     - flat insertion-delay check, run top-19: 491.7 to 561.6 ps at SS from
+       ``u_pll/clk_out``, with the partitions' clock pins at 328.3 to 336.9 ps
+       (over the 290 ps share) and the partition's own mean 204.9 ps (pg-06)
    * - R13
      - An egress branch 100 ps late is inside the skew limit but leaves ports
        12 to 15 75 ps from the mean, and a row balanced at SS opens by about 40
@@ -118,14 +120,17 @@ Bench runs are named by their plusargs, such as ``test=errors``.
      - serious
      - Each interface's port registers are held within 25 ps of their mean at
        SS and FF, and the egress row is fed from the middle of the trunk.
-     - sign-off clocks check and port-skew script
+     - port-register check, run top-19: every interface within 17.1 ps of
+       its mean at SS and 10.8 ps at FF (egress 14.2 ps); partition ports
+       within 16.3 ps in its own run (pg-06); sign-off clocks check passes
    * - R14
      - With 1% of the IR limit inside a partition and 2% at the top, the top
        was estimated at 2.4% while a partition used a fifth of its share.
      - serious, estimate
      - The split is 0.5% and 2.5%, with source points under each bump pad, and
        ``VDDA`` is held to 2% by a check of ours.
-     - sign-off ir and VDDA check
+     - sign-off ir and VDDA check: partition 0.16% (pg-06), top VDD 1.77%,
+       VSS 2.38%, VDDA and VSSA 1.40% (top-19)
    * - R15
      - ``CELLS`` was to be set from the synthesized count, but the 118,000
        cells are counted as placed, with 15,000 to 30,000 cells of hold
@@ -140,7 +145,8 @@ Bench runs are named by their plusargs, such as ``test=errors``.
        to the south 532 wires cross each logic column.
      - minor
      - The SRAM pairs are placed in R180 and MX.
-     - floorplan check script, first placement of both levels
+     - floorplan check script on the placed partition of pg-06 (24 of 24
+       checks), also run in CI
    * - R17
      - 80 + 4 x 115 + 3 x 12 is 576 um, not 575.
      - minor
