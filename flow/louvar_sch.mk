@@ -95,6 +95,8 @@ check-keepout-top:
 	$(OPENROAD) -python -exit scripts/check_pll_keepout.py --def $(TOP_LATEST) \
 	  --lef $(TOP_KIT_LEFS) $(TOP_MACRO_LEFS)
 
+SIGNOFF_CHECKS += check-keepout-top check-keepout-fault-top
+
 # Each planted fault must fail the keep-out check.
 check-keepout-fault-top:
 	test -n "$(TOP_LATEST)"
