@@ -1,6 +1,8 @@
 # Louvar-SCH port group partition: the specification's limits
 kind = "block"
 kit = "asap7"
+# Size ceiling: twice the specification's estimate of 25,000 cells for a port group,
+# because synthesis settings alone move the count by half
 cells = 50000
 
 # Clocks
@@ -30,3 +32,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 3.0
+
+# Outline fixed at RTL freeze: 115 x 146.88 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16891.2

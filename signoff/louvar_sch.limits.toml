@@ -1,6 +1,8 @@
 # Louvar-SCH plane top: the specification's limits
 kind = "block"
 kit = "asap7"
+# Size ceiling: twice the specification's estimate of 18,000 cells of the top's own logic,
+# because synthesis settings alone move the count by half
 cells = 36000
 
 # Clocks
@@ -87,3 +89,8 @@ min = 435.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 38
+
+# Outline fixed at RTL freeze: 576 x 230 um
+[[goal]]
+figure = "die_area_um2"
+max = 132480
