@@ -51,6 +51,8 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth/synth.v $(call digest,flow/top/floorplan.tc
 
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(call digest,flow/top/pdn.tcl $(TOP_FLOW))
 	$(call layout,flow/top/pdn.tcl,$(TOP)/logs/2_pdn.log,$(TOP_ENV))
+	$(PYTHON) scripts/check_power_sources.py --grid $(TOP)/power_sources.toml --config signoff/louvar_sch.toml \
+	  || { rm -f $@; false; }
 
 $(TOP)/3_scan.odb: $(TOP)/2_pdn.odb $(call digest,flow/top/scan.tcl $(TOP_FLOW))
 	$(call layout,flow/top/scan.tcl,$(TOP)/logs/3_scan.log,$(TOP_ENV))

@@ -128,7 +128,8 @@ stage = "layout"
 reason = "the top's scan flops and the chains through them are put in by the layout flow; the RTL ties scan_out low"
 
 # Power
-# The bump feed points are written by flow/top/pdn.tcl (power_sources.toml in the build folder) and copied here.
+# The bump feed points are written by flow/top/pdn.tcl (power_sources.toml in the build folder) and
+# copied here. The power grid stage fails when the two differ (scripts/check_power_sources.py).
 [power]
 sources.VDD = [
   ["M9", 20.360, 12.000],
