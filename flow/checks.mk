@@ -1,6 +1,7 @@
 # The project's own checks on the final databases of both levels
 
-.PHONY: own-checks check-flat check-flat-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda
+.PHONY: own-checks check-flat check-flat-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
+        check-power-sources check-power-sources-fault
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_MACRO_LEFS = $(TOP_REGFILE_LEF) $(PG_MACRO_LEFS) macros/louvar_pll/louvar_pll.lef
@@ -11,7 +12,8 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP) PG_DIR=$(PG) SDC_FILE=$(
 
 own-checks:
 	status=0; \
-	for check in check-flat check-flat-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda; do \
+	for check in check-flat check-flat-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
+	    check-power-sources check-power-sources-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -32,10 +34,10 @@ check-flat: $(CHECK_FINAL)
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for session in func:SS func:FF shift:SS shift:FF; do \
-	  mode=$${session%:*}; corner=$${session#*:}; \
+	  mode=$${session%:*}; corner=$${session#*:}; budgets=; test $$mode = func && budgets=budgets; \
 	  $(call flat_session,$(CHECKS_DIR)/flat_$${mode}_$${corner}.log,\
-	    $(CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECKS=slack) || status=1; \
-	  grep -h "^FIGURE\|^FAIL\|^FLAT" $(CHECKS_DIR)/flat_$${mode}_$${corner}.log.out; \
+	    $(CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECKS="slack $$budgets") || status=1; \
+	  grep -h "^FIGURE\|^FAIL\|^FLAT\|^PATH\|^BUDGET" $(CHECKS_DIR)/flat_$${mode}_$${corner}.log.out; \
 	done; \
 	test $$status -eq 0 && echo "CHECK FLAT TIMING PASS" || { echo "CHECK FLAT TIMING FAIL"; exit 1; }
 
@@ -112,3 +114,18 @@ check-vdda:
 	$(PYTHON) scripts/check_vdda.py --ir-dir $(SIGNOFF_IR) --net VDDA
 	$(OPENROAD) -python -exit scripts/check_pll_keepout.py --def $(TOP)/7_final.def \
 	  --lef $(TOP_KIT_LEFS) $(TOP_MACRO_LEFS)
+
+# The sign-off configuration holds a copy of the top's feed points. It must equal what the power
+# grid stage wrote, and a copy with one point moved must fail.
+check-power-sources: $(TOP)/2_pdn.odb
+	$(PYTHON) scripts/check_power_sources.py --grid $(TOP)/power_sources.toml --config signoff/louvar_sch.toml
+
+check-power-sources-fault: $(TOP)/2_pdn.odb
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) tests/cases/power_sources_fault.py --grid $(TOP)/power_sources.toml --out $(CHECKS_DIR)/power_sources_fault.toml
+	if $(PYTHON) scripts/check_power_sources.py --grid $(CHECKS_DIR)/power_sources_fault.toml \
+	    --config signoff/louvar_sch.toml > $(CHECKS_DIR)/power_sources_fault.log; then \
+	  echo "power source check passed a moved feed point"; exit 1; \
+	fi
+	grep "^FAIL" $(CHECKS_DIR)/power_sources_fault.log
+	echo "CHECK POWER SOURCES FAULT PASS: a moved feed point fails"

@@ -2,6 +2,9 @@
 
 set core_limit 595.0
 set axi_limit 714.0
+# Split of clk_core's insertion between the levels (partition budgets, clock split)
+set top_share 345.0
+set partition_share 250.0
 set skew_limit 100.0
 set port_skew_limit 25.0
 
@@ -88,8 +91,26 @@ if {$corner eq "SS"} {
             incr failures
         }
     }
+
+    # Each level within its share of the insertion delay
+    set core_arrivals [sink_arrivals clk_core]
     foreach copy $copies {
-        puts [format "  %s/clk at %.1f ps" $copy [get_property [get_pins $copy/clk] arrival_max_rise]]
+        set pin_arrival [get_property [get_pins $copy/clk] arrival_max_rise]
+        set inside {}
+        dict for {name arrival} $core_arrivals {
+            if {[string match $copy/* $name]} { lappend inside [expr {$arrival - $pin_arrival}] }
+        }
+        lassign [spread $inside] inside_early inside_late
+        puts [format "  %s/clk at %.1f ps, sinks %.1f to %.1f ps after it" $copy $pin_arrival $inside_early $inside_late]
+        if {$pin_arrival > $top_share} {
+            puts [format "FAIL %s/clk at %.1f ps, over the top's share of %.0f ps" $copy $pin_arrival $top_share]
+            incr failures
+        }
+        if {$inside_late > $partition_share} {
+            puts [format "FAIL %s sinks %.1f ps after its clk pin, over the partition's share of %.0f ps" \
+                $copy $inside_late $partition_share]
+            incr failures
+        }
     }
 }
 

@@ -69,6 +69,9 @@ set session "${mode}_$corner"
 if {"slack" in $checks} {
     source [file dirname [info script]]/flat_slack.tcl
 }
+if {"budgets" in $checks} {
+    source [file dirname [info script]]/flat_budgets.tcl
+}
 if {"clocks" in $checks} {
     source [file dirname [info script]]/clock_arrival.tcl
 }
