@@ -119,7 +119,11 @@ estimate_parasitics -placement
 repair_timing -setup
 set hold_options {}
 flow_hook hold_options
+# Hold is padded with the kit's delay cells, which the general list bars. Without them the
+# register files' 50 ps hold took three or four strong buffers an input (top-19).
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 global_connect

@@ -48,7 +48,9 @@ puts "eco: [llength $buffered] ports keep their buffers"
 # The router's own command for it is kept with the other hooks. A router without that hook needs
 # an ECO of its own here, so the stage stops rather than pass the layout on unrepaired.
 set routed_repair_done 0
+unset_dont_use $hold_delay_cells
 flow_hook routed_repair
+set_dont_use $hold_delay_cells
 if {!$routed_repair_done} {
     error "eco: no routed repair was run"
 }

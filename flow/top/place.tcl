@@ -11,6 +11,141 @@ flow_hook register_copies
 set_dont_use *_ASAP7_75t_SL
 set block [ord::get_db_block]
 
+# Crossbar register stages
+# The input registers stand right above the partition pin that feeds them and the select registers
+# in rows across their output's column, held there through global placement. Left free, the
+# placer can lift whole stages of the crossbar against the register files, as in top-19, which
+# doubled the departure wire and crowded the top rows.
+# The lowest full rows from a height on. The short rows in the channels between partitions
+# (under 100 um) are left out.
+proc band_rows {from count} {
+    set found {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $from && [$box xMax] - [$box xMin] > 100000} {
+            lappend found [list [$box yMin] $row]
+        }
+    }
+    set found [lrange [lsort -integer -index 0 $found] 0 [expr {$count - 1}]]
+    if {[llength $found] < $count} {
+        error "place: fewer than $count full rows from y = [microns $from] um"
+    }
+    return $found
+}
+
+# Places each {target_x instance} pair at the free site nearest its target in the given rows and
+# holds it there.
+proc hold_in_rows {targets rows} {
+    set block [ord::get_db_block]
+    set taken {}
+    foreach entry $rows {
+        set y [lindex $entry 0]
+        set spans {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+            set box [$inst getBBox]
+            if {[$box yMin] <= $y && [$box yMax] > $y} {
+                lappend spans [list [$box xMin] [$box xMax]]
+            }
+        }
+        dict set taken $y $spans
+    }
+    # Site width (0.054 um)
+    set site 54
+    set worst 0
+    foreach entry [lsort -integer -index 0 $targets] {
+        lassign $entry target inst
+        set width [[$inst getMaster] getWidth]
+        set best {}
+        foreach row_entry $rows {
+            lassign $row_entry y row
+            set origin [[$row getBBox] xMin]
+            set x [expr {$origin + round(($target - $width / 2.0 - $origin) / $site) * $site}]
+            foreach direction {1 -1} {
+                set candidate $x
+                while 1 {
+                    set clash 0
+                    foreach span [dict get $taken $y] {
+                        if {$candidate < [lindex $span 1] && [lindex $span 0] < $candidate + $width} {
+                            set clash 1
+                            break
+                        }
+                    }
+                    if {!$clash} break
+                    incr candidate [expr {$direction * $site}]
+                }
+                set cost [expr {abs($candidate + $width / 2 - $target) + ($y - [lindex $rows 0 0])}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $candidate $y $row]
+                }
+            }
+        }
+        lassign $best cost x y row
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        set worst [expr {max($worst, $cost)}]
+    }
+    return $worst
+}
+
+# Partition pin behind a register's data input, through at most two gates (the valid bits pass
+# their reset gate)
+proc partition_source {inst} {
+    set nets [list [[$inst findITerm D] getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+        set inputs {}
+        foreach net $nets {
+            foreach pin [$net getITerms] {
+                set master [[$pin getInst] getMaster]
+                if {[$master getName] eq $::partition_master} {
+                    return $pin
+                }
+                if {[$pin isOutputSignal] && ![$master isSequential]} {
+                    foreach input [[$pin getInst] getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            lappend inputs [$input getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $inputs
+    }
+    error "place: [$inst getName] has no partition pin at its input"
+}
+
+set partitions [instances_of $partition_master]
+set band_bottom 0
+foreach inst $partitions {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+}
+
+set targets {}
+foreach inst [$block getInsts] {
+    if {[string match {u_xbar.stage_*} [$inst getName]]} {
+        set box [[partition_source $inst] getBBox]
+        lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+    }
+}
+set worst [hold_in_rows $targets [band_rows $band_bottom $input_register_rows]]
+puts [format "place: %d crossbar input registers held above their partition pins, at most %.1f um away" \
+    [llength $targets] [microns $worst]]
+
+set column_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / 4.0}]
+set targets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_xbar\.selected_(data|valid)\\\[(\d+)\\\]} [$inst getName] -> field index]} continue
+    set port [expr {$field eq "data" ? $index / 32 : $index}]
+    set partition [lindex $partitions [expr {$port / 4}]]
+    lappend targets [list [expr {round([[$partition getBBox] xMin] + ($port % 4 + 0.5) * $column_width)}] $inst]
+}
+set select_bottom [expr {$band_bottom + round($select_register_height * [$block getDbUnitsPerMicron])}]
+set worst [hold_in_rows $targets [band_rows $select_bottom $select_register_rows]]
+puts [format "place: %d crossbar select registers held in their output's column, at most %.1f um away" \
+    [llength $targets] [microns $worst]]
+
 # Global placement
 # The top band is mostly wiring, so a low target density keeps the crossbar spread under its bus.
 global_placement -timing_driven -density $place_density
@@ -110,6 +245,14 @@ set_dont_touch $port_buffers
 puts "place: [llength $port_buffers] port buffers kept"
 global_placement -incremental -timing_driven -density $place_density
 global_connect
+
+# The crossbar stages are free again for the repairs and the legal placement, which may size them
+# and move them by a few sites.
+foreach inst [$block getInsts] {
+    if {[string match {u_xbar.s*} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # Repair and legal placement
 # Case analysis holds the test controls constant, and the repair then passes over their nets and

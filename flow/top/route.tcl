@@ -11,7 +11,19 @@ set hold_options {}
 flow_hook hold_options
 
 # Global route
-global_route -congestion_report_file $block_dir/reports/6_congestion.rpt -verbose
+# The router writes the congestion report only when edges stay over capacity. Detailed routing
+# starts only from a global route without overflow.
+set congestion_report $block_dir/reports/6_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set overflow_edges [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    if {$overflow_edges} {
+        error "global route left $overflow_edges congested gcells, listed in $congestion_report"
+    }
+}
 estimate_parasitics -global_routing
 
 # Repair on global routes
@@ -22,7 +34,9 @@ unset_case_analysis $test_controls
 repair_design
 set_case_analysis 0 $test_controls
 repair_timing -setup
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use $hold_delay_cells
 
 detailed_placement
 check_placement

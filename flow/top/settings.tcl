@@ -46,6 +46,11 @@ set scan_skip {*u_sync* *clk_axi_div* u_ctrl.u_pll_seq.* u_ctrl.u_resets.ref_sta
 
 # Placement
 set place_density 0.5
+# Crossbar stages held in rows: input registers over their partition pins, select registers in
+# their output's column, this far above the partitions (below the register files at 194 um).
+set input_register_rows 8
+set select_register_rows 5
+set select_register_height 35.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 set port_buffer BUFx4_ASAP7_75t_R
 
@@ -61,6 +66,7 @@ set route_top_layer M7
 # Only ends under the margin are padded, and only up to it. The margin covers the step from
 # global-route estimates to extraction, which took up to 9 ps of hold at FF.
 set hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Routed repair aims, on extracted wires
 set eco_setup_margin 10
 set eco_hold_margin 5
