@@ -220,7 +220,8 @@ The link layer may send a cell only against a credit. After a core reset it
 holds none. ``in_ready`` rises when the core reset ends, and then ``CELLS``
 ``in_credit`` pulses follow, one a cycle. ``in_credit`` pulses only while
 ``in_ready`` is high, and words that arrive while ``in_ready`` is low are
-ignored.
+ignored. This includes a word in the cycle before ``in_ready`` rises, in which
+the core reset has ended but ``in_ready`` is still low.
 
 Each word has ``in_valid`` high, word 0 also has ``in_sop`` and word 15 also
 ``in_eop``. The link layer normally sends the 16 words on consecutive cycles,
@@ -341,8 +342,10 @@ Egress
 ``eg_ready`` is high while the core domain is out of reset. The egress credit
 counter of each output is zero after a core reset, adds one for each cycle with
 ``eg_credit`` high, and saturates at 255. ``eg_credit`` pulses while
-``eg_ready`` is low are ignored. The link layer is expected to give its free
-buffers as credits again after ``eg_ready`` rises.
+``eg_ready`` is low are ignored, and so is a pulse in the cycle before
+``eg_ready`` rises, in which the core reset has ended but ``eg_ready`` is still
+low. The link layer is expected to give its free buffers as credits again after
+``eg_ready`` rises.
 
 A cell is started only while the counter is not zero, and it takes one credit
 at word 0. It goes out as 16 words on consecutive cycles with ``eg_valid``
@@ -560,9 +563,62 @@ While ``rst_n`` is low, ``link_clk`` runs at the default setting once the
 PLL has locked, so that the clocked resets act. ``axi_clk`` stops low about
 eight ``link_clk`` cycles after ``rst_n`` falls, because the divide-by-2 is
 held in reset with the rest of the plane, and it starts again when the PLL
-is ready after ``rst_n`` rises. During a relock they stop while the PLL is in reset and run at the new
-frequency only once the PLL has locked. After each reset, a request in the
-first cycle in which its ready is high again is accepted as usual.
+is ready after ``rst_n`` rises. During a relock both clocks stop low while the
+PLL is in reset, and they run at the new frequency only once the PLL has
+locked. ``link_clk`` is also low before the PLL first locks. A stopped clock
+never rests high, so the first edge after a stop is always a rising one.
+
+Release after a reset
+---------------------
+
+Each reset ends at a fixed edge, which the table gives. Edges are rising edges
+of the clock named, counted from the edge at which the event in the first
+column is seen (edge 0). For ``rst_n`` and a relock we count from the rise of
+``in_ready``, because ``pll_ready`` is not seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 20 18 20
+
+   * - counted from
+     - ``in_ready`` and ``eg_ready`` rise
+     - first ``in_credit``
+     - first ``axi_clk`` rise
+     - ``axi_awready``, ``axi_wready``, ``axi_arready`` rise
+   * - ``in_ready`` rises after ``rst_n`` or a relock
+     - ``link_clk`` edge 0
+     - ``link_clk`` edge 1
+     - ``link_clk`` edge 6
+     - ``link_clk`` edge 14
+   * - ``axi_bvalid`` rises for the write that clears ``CTRL.SOFT_RESET``
+     - ``link_clk`` edge 5
+     - ``link_clk`` edge 6
+     - keeps running
+     - not reset
+   * - last ``axi_clk`` edge before ``rst_axi_n`` rises
+     - not reset
+     - not reset
+     - keeps running
+     - ``axi_clk`` edge 5
+   * - last ``test_clk`` edge before ``rst_n`` rises in test mode
+     - ``test_clk`` edge 1
+     - ``test_clk`` edge 2
+     - is ``test_clk``
+     - ``test_clk`` edge 1
+
+``in_ready`` and ``eg_ready`` always rise and fall on the same edge. From its
+first rise after ``rst_n`` or a relock, ``axi_clk`` rises on every second
+``link_clk`` edge, which puts its rising edges on the even ``link_clk`` edges
+counted from the rise of ``in_ready``. ``CTRL.SOFT_RESET`` and ``rst_axi_n``
+leave ``axi_clk`` running in the phase it had. The counts hold exactly in a
+zero-delay simulation. In silicon the release of ``rst_axi_n`` and of
+``pll_ready`` passes synchronizers, and a release close to a clock edge can
+move a count by one.
+
+After each reset, a request in the first cycle in which its ready is high
+again is accepted as usual. An ``eg_credit`` pulse in the first cycle with
+``eg_ready`` high is counted, and a cell may be sent on it. A link layer that
+sends word 0 in the cycle after its first ``in_credit`` has the cell accepted.
 
 Port group boundary
 ===================
@@ -658,3 +714,14 @@ list after the read of row 3.
 
 Inside the port group, words 4r to 4r+3 of a cell form row r of SRAM address 4
 x slot + r, with word 4r in bits [31:0] and word 4r+3 in bits [127:96].
+
+Memories
+========
+
+Each port's SRAM (``fakeram_256x128``) and each output's register file
+(``fakeregfile_128x64``) take their enables, addresses and write data on the
+rising edge of ``clk_core``, the edge at which the flops that drive them
+switch. Their inputs therefore change only at a rising edge and hold still
+until the next. The SRAM's read data is valid in the cycle after a read only,
+and the register file holds its read data until its next read. Simulation
+models of both check these rules in every run.

@@ -197,7 +197,10 @@ module louvar_tb;
 
   // Clocks
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+    // The reference is 100 MHz. A port group's run passes the period of its
+    // own clock, which the PLL makes, and keeps the nominal reference, since
+    // the sequencer's waits hold only at that frequency.
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < 5.0) begin
       period_ns = 10.0;
     end
     forever begin
@@ -245,6 +248,163 @@ module louvar_tb;
     end
     axi_last = $realtime;
     axi_edges++;
+  end
+
+  // Stopped clocks rest low, checked on the reference clock. A clock seen
+  // high and still twice in a row is a fault; once may be an edge that falls
+  // in the same time step as the check.
+  realtime link_change = 0;
+  realtime axi_change = 0;
+  int link_high_checks = 0;
+  int axi_high_checks = 0;
+
+  always @(posedge link_clk) begin
+    link_change = $realtime;
+  end
+
+  always @(negedge link_clk) begin
+    link_change = $realtime;
+  end
+
+  always @(posedge axi_clk) begin
+    axi_change = $realtime;
+  end
+
+  always @(negedge axi_clk) begin
+    axi_change = $realtime;
+  end
+
+  always @(posedge ref_clk) begin
+    link_high_checks = ($realtime - link_change > 20.0 && link_clk !== 1'b0) ? link_high_checks + 1 : 0;
+    axi_high_checks = ($realtime - axi_change > 20.0 && axi_clk !== 1'b0) ? axi_high_checks + 1 : 0;
+    if (link_high_checks == 2) begin
+      scoreboard.fail($sformatf("link_clk stopped at %b at %0.1f ns, not low", link_clk, $realtime));
+    end
+    if (axi_high_checks == 2) begin
+      scoreboard.fail($sformatf("axi_clk stopped at %b at %0.1f ns, not low", axi_clk, $realtime));
+    end
+  end
+
+  // Reset release, counted in link_clk cycles at the falling edge. in_ready
+  // and eg_ready rise together, the first in_credit follows, and after rst_n
+  // or a relock axi_clk starts on a fixed edge from there. After a soft reset
+  // the count runs from the clearing write's bvalid.
+  localparam int CLEAR_TO_READY = 5;
+  localparam int READY_TO_CREDIT = 1;
+  localparam int READY_TO_AXI_CLK = 6;
+  localparam int AXI_EDGES_TO_READY = 5;
+  localparam int TEST_EDGES_TO_READY = 1;
+  localparam int TEST_EDGES_TO_AXI_READY = 1;
+
+  bit core_ready_q = 0;
+  bit axi_clk_q = 0;
+  bit bvalid_q = 0;
+  int axi_low_cycles = 0;
+  longint ready_cycle = -1;
+  longint axi_start_cycle = -1;
+  bit credit_open = 0;
+  bit clear_armed = 0;
+  longint clear_cycle = -1;
+  longint test_release_cycle = -1;
+
+  always @(negedge link_clk) begin
+    if (ingress.armed) begin
+      if (in_ready !== eg_ready && (in_ready === 16'hffff || eg_ready === 16'hffff)) begin
+        scoreboard.fail($sformatf("cycle %0d: in_ready %04h and eg_ready %04h do not rise and fall together", cycle, in_ready, eg_ready));
+      end
+
+      // in_ready rises
+      if (plane_ready() && !core_ready_q) begin
+        ready_cycle = cycle;
+        credit_open = 1;
+        if (test_release_cycle >= 0) begin
+          scoreboard.check(ready_cycle - test_release_cycle == TEST_EDGES_TO_READY,
+                           $sformatf("in_ready rose on test_clk edge %0d after rst_n in test mode, expected edge %0d",
+                                     ready_cycle - test_release_cycle, TEST_EDGES_TO_READY));
+          test_release_cycle = -1;
+        end
+        if (clear_armed && clear_cycle >= 0) begin
+          scoreboard.check(ready_cycle - clear_cycle == CLEAR_TO_READY,
+                           $sformatf("in_ready rose %0d cycles after bvalid of the write clearing SOFT_RESET, expected %0d",
+                                     ready_cycle - clear_cycle, CLEAR_TO_READY));
+          clear_armed = 0;
+          clear_cycle = -1;
+        end
+      end
+      if (credit_open && in_credit !== '0) begin
+        credit_open = 0;
+        scoreboard.check(in_credit === 16'hffff && cycle - ready_cycle == READY_TO_CREDIT,
+                         $sformatf("first in_credit (%04h) %0d cycles after in_ready rose, expected %0d on every port",
+                                   in_credit, cycle - ready_cycle, READY_TO_CREDIT));
+      end
+      core_ready_q = plane_ready();
+
+      // Clearing write's response
+      if (clear_armed && axi_bvalid === 1'b1 && !bvalid_q) begin
+        clear_cycle = cycle;
+      end
+      bvalid_q = axi_bvalid === 1'b1;
+
+      // axi_clk: never high two cycles running, and after a stop its first
+      // rise is READY_TO_AXI_CLK cycles after in_ready
+      if (!test_mode) begin
+        if (axi_clk === 1'b1 && axi_clk_q) begin
+          scoreboard.fail($sformatf("cycle %0d: axi_clk high in two link_clk cycles running", cycle));
+        end
+        if (axi_clk === 1'b1 && axi_low_cycles > 2) begin
+          axi_start_cycle = cycle;
+          scoreboard.check(ready_cycle >= 0 && axi_start_cycle - ready_cycle == READY_TO_AXI_CLK,
+                           $sformatf("axi_clk started %0d link_clk cycles after in_ready rose, expected %0d",
+                                     axi_start_cycle - ready_cycle, READY_TO_AXI_CLK));
+        end
+        axi_low_cycles = axi_clk === 1'b1 ? 0 : axi_low_cycles + 1;
+      end
+      axi_clk_q = axi_clk === 1'b1;
+    end
+  end
+
+  // AXI readies after a release, counted in axi_clk rising edges: from the
+  // first edge after rst_axi_n rises, or the first edge once axi_clk runs again
+  longint axi_release_edge = -1;
+  bit axi_release_open = 0;
+  int axi_edges_expected = AXI_EDGES_TO_READY;
+
+  always @(posedge rst_axi_n) begin
+    if (ingress.armed && !test_mode) begin
+      axi_release_edge = axi.count + 1;
+      axi_release_open = 1;
+      axi_edges_expected = AXI_EDGES_TO_READY;
+    end
+  end
+
+  // In test mode rst_n is every domain's reset, released on the next test_clk edge
+  always @(posedge rst_n) begin
+    if (ingress.armed && test_mode) begin
+      axi_release_edge = axi.count + 1;
+      axi_release_open = 1;
+      axi_edges_expected = TEST_EDGES_TO_AXI_READY;
+      test_release_cycle = cycle;
+    end
+  end
+
+  always @(negedge axi_clk) begin
+    bit readies;
+    #0.001;
+    readies = axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1 || axi_bvalid === 1'b1 || axi_rvalid === 1'b1;
+    if (!test_mode && axi_release_edge < 0 && axi_start_cycle >= 0 && !readies) begin
+      axi_release_edge = axi.count;
+      axi_release_open = 1;
+      axi_edges_expected = AXI_EDGES_TO_READY;
+    end
+    if (axi_release_open && readies) begin
+      axi_release_open = 0;
+      scoreboard.check(axi_awready === 1'b1 && axi_wready === 1'b1 && axi_arready === 1'b1
+                       && axi.count - axi_release_edge + 1 == axi_edges_expected,
+                       $sformatf("AXI readies high from axi_clk edge %0d after the release, expected edge %0d",
+                                 axi.count - axi_release_edge + 1, axi_edges_expected));
+      axi_release_edge = -1;
+      axi_start_cycle = -1;
+    end
   end
 
   // Background traffic: every input keeps two cells queued, to random outputs
@@ -540,6 +700,83 @@ module louvar_tb;
     end
   endfunction
 
+  // One output's link holds a single buffer across a reset, so that its only
+  // credit is the one given in the first cycle with eg_ready high. Two cells
+  // sent to it then show whether that credit was counted.
+  task automatic hold_one_credit(int port);
+    egress.set_link(port, 1, 0);
+    egress.waiting[port] = 0;
+  endtask
+
+  task automatic check_one_credit(int port, string what);
+    void'(ingress.push(3, port, NORMAL, GOOD));
+    void'(ingress.push(4, port, NORMAL, GOOD));
+    cycles(300);
+    scoreboard.check(egress.waiting[port] == 1,
+                     $sformatf("%s: output %0d sent %0d cells on the one credit given in the first cycle of eg_ready",
+                               what, port, egress.waiting[port]));
+    egress.set_link(port, 8, 1);
+  endtask
+
+  // Offers in the last cycle before the readies rise, set up while the core
+  // domain is in reset. Two ingress ports hold a lone word and word 0 of a
+  // cell, and two outputs hold a credit pulse. One of them gets no other
+  // credit and the other gets two once eg_ready is high.
+  int offer_word_port = 0;
+  int offer_cell_port = 0;
+  int offer_silent_output = 0;
+  int offer_short_output = 0;
+
+  task automatic offer_early(int word_port, int cell_port, int silent_output, int short_output);
+    // Let the links see the readies fall first, since a cell cut off there
+    // counts as one waiting in the link
+    cycles(2);
+    offer_word_port = word_port;
+    offer_cell_port = cell_port;
+    offer_silent_output = silent_output;
+    offer_short_output = short_output;
+    ingress.offer(word_port, (word_port + 5) % PORTS, 0);
+    ingress.offer(cell_port, (cell_port + 7) % PORTS, 1);
+    egress.set_link(silent_output, 0, 0);
+    egress.set_link(short_output, 2, 0);
+    egress.waiting[silent_output] = 0;
+    egress.waiting[short_output] = 0;
+    egress.offer_credit[silent_output] = 1;
+    egress.offer_credit[short_output] = 1;
+
+    // The DROP counters are held at 0 in reset, and count again from here
+    rebase_drops();
+  endtask
+
+  task automatic check_offers(string what);
+    bit feeder_was_on;
+    for (int k = 0; k < 2; k++) begin
+      void'(ingress.push(3 + k, offer_silent_output, NORMAL, GOOD));
+      void'(ingress.push(3 + k, offer_short_output, NORMAL, GOOD));
+    end
+    void'(ingress.push(5, offer_short_output, NORMAL, GOOD));
+    cycles(300);
+    scoreboard.check(egress.waiting[offer_silent_output] == 0,
+                     $sformatf("%s: output %0d sent %0d cells with no credit but a pulse in the last cycle before eg_ready rose",
+                               what, offer_silent_output, egress.waiting[offer_silent_output]));
+    scoreboard.check(egress.waiting[offer_short_output] == 2,
+                     $sformatf("%s: output %0d sent %0d cells on the 2 credits given after eg_ready rose",
+                               what, offer_short_output, egress.waiting[offer_short_output]));
+    egress.set_link(offer_silent_output, 8, 1);
+    egress.set_link(offer_short_output, 8, 1);
+
+    // The lone word and word 0 were ignored: no cell, credit or drop from
+    // them, and one drop for the stray words that followed word 0
+    feeder_was_on = feeder_on;
+    feeder_on = 0;
+    drain(3000, what);
+    check_credits($sformatf("%s, with a lone word on port %0d and word 0 on port %0d before in_ready rose",
+                            what, offer_word_port, offer_cell_port));
+    check_drops($sformatf("%s, with a lone word on port %0d and word 0 on port %0d before in_ready rose",
+                          what, offer_word_port, offer_cell_port));
+    feeder_on = feeder_was_on;
+  endtask
+
   // Power-up: the PLL locks at the default setting while rst_n is low
   task automatic startup();
     logic [31:0] data;
@@ -557,6 +794,10 @@ module louvar_tb;
                      "in_ready, in_credit, eg_ready and eg_valid low in reset");
     ingress.armed = 1;
     egress.armed = 1;
+
+    // A lone word held until in_ready rises must not come back as a credit
+    ingress.offer(2, 9, 0);
+
     #0.3;
     rst_axi_n = 1;
     rst_n = 1;
@@ -837,6 +1078,16 @@ module louvar_tb;
         end
       end
     end
+
+    // A word with both marks ends a cut cell and is a one-word cell itself,
+    // which owes a second drop count. The next word, one cycle later, drops
+    // a third cell, so that both counts meet in one cycle.
+    for (int p = 0; p < ports; p++) begin
+      void'(ingress.push(p, (p + 1) % PORTS, CUT, DROPPED));
+      void'(ingress.push(p, (p + 2) % PORTS, SINGLE, DROPPED));
+      void'(ingress.push(p, (p + 3) % PORTS, p % 2 == 0 ? SINGLE : STRAY, DROPPED));
+      void'(ingress.push(p, (p + 4) % PORTS, NORMAL, GOOD));
+    end
     drain(3000, "malformed cells");
     check_credits("malformed cells");
     check_drops("malformed cells");
@@ -948,6 +1199,32 @@ module louvar_tb;
     drain(3000, "full ports");
     check_credits("full ports");
 
+    // Each port alternates a cell for an open output with one for a closed
+    // output (8 to 15) until it holds CELLS - 1 closed cells. Every slot is
+    // then freed by a departure and taken again while the slots held around
+    // it fill up, and a slot handed out twice spoils a held cell.
+    reg_write(VOQ_LIMIT, 32'd127);
+    reg_write(OUT_ENABLE, 32'h00ff);
+    for (int k = 0; k < cells - 1; k++) begin
+      for (int p = 0; p < ports; p++) begin
+        void'(ingress.push(p, p % 8, NORMAL, GOOD));
+        void'(ingress.push(p, 8 + p % 8, NORMAL, GOOD, 40));
+      end
+    end
+    while (!ingress.idle()) begin
+      @(negedge link_clk);
+    end
+    cycles(200);
+    filled = 1;
+    for (int p = 0; p < ports; p++) begin
+      filled &= ingress.credits[p] == 1;
+    end
+    scoreboard.check(filled, "every port holds one credit with CELLS - 1 cells waiting for closed outputs");
+    reg_write(OUT_ENABLE, 32'hffff);
+    reg_write(VOQ_LIMIT, 32'(cells - 16));
+    drain(3000, "slots reused while filling");
+    check_credits("slots reused while filling");
+
     // A write clears a counter, whatever its data and strobes
     for (int p = 0; p < ports; p++) begin
       reg_write(DROP + 12'(4 * p), random_next(), 4'(p));
@@ -991,6 +1268,9 @@ module louvar_tb;
     reg_expect(STATUS, 32'h7, "STATUS in soft reset", 32'h3);
 
     // Clear it, and read in the first cycle after the write completes
+    hold_one_credit(11);
+    offer_early(1, 14, 2, 7);
+    clear_armed = 1;
     axi.write(CTRL, 32'h0, resp);
     scoreboard.check(resp === OKAY, "write clearing SOFT_RESET answered OKAY");
     axi.read(SCHED, data, resp);
@@ -1004,8 +1284,9 @@ module louvar_tb;
       end
     end
     scoreboard.check(ingress.ready_falls > 0, "in_ready fell during the soft reset");
+    check_one_credit(11, "after the soft reset");
+    check_offers("after the soft reset");
     reset_allowed = 0;
-    rebase_drops();
     check_drops("after the soft reset");
     reg_expect(STATUS, 32'h5, "STATUS after the soft reset", 32'h7);
     reg_expect(EG_LIMIT, 32'd15, "EG_LIMIT kept through the soft reset");
@@ -1082,6 +1363,8 @@ module louvar_tb;
                      "AXI readies and valids low while rst_n is low");
     scoreboard.check(near(link_period, CORE_NS) && $realtime - link_last < 5.0,
                      "link_clk keeps running at the default setting while rst_n is low");
+    hold_one_credit(6);
+    offer_early(8, 0, 12, 5);
     #0.41;
     rst_n = 1;
 
@@ -1095,8 +1378,9 @@ module louvar_tb;
     reg_expect(PLL_STATUS, PLL_DEFAULT | LOCK, "PLL_STATUS after rst_n");
     reg_expect(SCHED, 32'h0, "SCHED after rst_n");
     cycles(cells + 16);
+    check_one_credit(6, "after rst_n");
+    check_offers("after rst_n");
     reset_allowed = 0;
-    rebase_drops();
     cycles(300);
 
     // A setting at which the PLL cannot lock keeps the plane down until rst_n
@@ -1114,13 +1398,14 @@ module louvar_tb;
     #700.0;
     scoreboard.check(near(link_period, CORE_NS) && $realtime - link_last < 5.0,
                      "rst_n brings the PLL back at the default setting");
+    offer_early(15, 10, 1, 14);
     rst_n = 1;
     wait_ready(20_000, "recovery from the failed relock");
     reg_expect(PLL_CFG, PLL_DEFAULT, "PLL_CFG back to the default after rst_n");
     reg_expect(PLL_STATUS, PLL_DEFAULT | LOCK, "PLL_STATUS at the default after rst_n");
     cycles(cells + 16);
+    check_offers("recovery from the failed relock");
     reset_allowed = 0;
-    rebase_drops();
     cycles(300);
   endtask
 
@@ -1188,13 +1473,16 @@ module louvar_tb;
     axi.write(PLL_CMD, 32'h1, write_resp, 4'hf, 0, 4, 0);
     scoreboard.check(write_resp === OKAY, "second relock written with W ahead of AW");
     wait_down(1000, "second relock under way");
+    offer_early(4, 12, 0, 10);
+    hold_one_credit(13);
     wait_ready(20_000, "after the second relock");
     cycles(cells + 16);
+    check_one_credit(13, "after the second relock");
+    check_offers("after the second relock");
     scoreboard.check(link_stops == stops + 2 && near(link_period, CORE_NS),
                      $sformatf("second relock back to %.3f ns", link_period));
     reg_expect(PLL_STATUS, PLL_DEFAULT | LOCK, "PLL_STATUS back at the default");
     reset_allowed = 0;
-    rebase_drops();
     cycles(300);
   endtask
 
@@ -1428,12 +1716,15 @@ module louvar_tb;
   task automatic test_testmode();
     logic [31:0] data;
     logic [1:0] resp;
+    int cut;
     int low_cycles;
     int bad_cycles;
     int busy_cycles;
+    int moved;
     reset_allowed = 1;
     rst_n = 0;
     #300.0;
+    offer_early(7, 2, 15, 3);
     test_mode = 1;
     test_clk_on = 1;
     #200.0;
@@ -1444,31 +1735,36 @@ module louvar_tb;
     wait_ready(400, "test mode on rst_n alone");
     cycles(cells + 16);
     check_credits("test mode");
+    check_offers("test mode on rst_n alone");
     reset_allowed = 0;
-    rebase_drops();
     reg_expect(ID, ID_VALUE, "ID in test mode");
     reg_expect(PLL_STATUS, 32'h0, "PLL_STATUS LOCK low with the PLL held in reset", LOCK);
 
     // The sequencer's outputs stay still in test mode, which the shift mode's timing relies on
     reg_read(PLL_STATUS, data);
     reg_expect(STATUS, 32'h0, "STATUS PLL_READY low in test mode", 32'h1);
+    moved = scoreboard.received;
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < ports; i++) begin
         void'(ingress.push(i, (i + 3 + k) % PORTS, NORMAL, GOOD));
       end
     end
     drain(400, "capture in test mode");
-    scoreboard.check(scoreboard.received == 32, $sformatf("%0d cells moved in test mode", scoreboard.received));
+    scoreboard.check(scoreboard.received - moved == 32, $sformatf("%0d cells moved in test mode", scoreboard.received - moved));
     reg_expect(PLL_STATUS, data, "PLL_STATUS unchanged through test mode traffic");
     reg_expect(STATUS, 32'h0, "STATUS PLL_READY still low after test mode traffic", 32'h1);
 
-    // rst_n pulse with test_mode held high
+    // rst_n pulse with test_mode held high and cells in flight
     reg_write(EG_LIMIT, 32'd11);
     reg_expect(EG_LIMIT, 32'd11, "EG_LIMIT written in test mode");
+    feeder_on = 1;
+    cycles(45);
+    cut = egress.truncated + ingress.aborted;
     reset_allowed = 1;
     @(negedge test_clk);
     rst_n = 0;
     wait_down(40, "rst_n in test mode");
+    offer_early(13, 5, 8, 4);
     low_cycles = 0;
     bad_cycles = 0;
     busy_cycles = 0;
@@ -1488,6 +1784,9 @@ module louvar_tb;
     scoreboard.check(busy_cycles == 0,
                      $sformatf("AXI readies and valids low while rst_n is low in test mode (%0d of %0d cycles not)",
                                busy_cycles, low_cycles));
+    scoreboard.check(egress.truncated + ingress.aborted > cut,
+                     $sformatf("rst_n in test mode cut %0d cells in flight", egress.truncated + ingress.aborted - cut));
+    hold_one_credit(9);
     rst_n = 1;
 
     // Read in the first cycle after release
@@ -1496,9 +1795,12 @@ module louvar_tb;
                      $sformatf("first read after rst_n in test mode returns EG_LIMIT %08h, the reset value", data));
     wait_ready(400, "after rst_n in test mode");
     cycles(cells + 16);
+    check_one_credit(9, "after rst_n in test mode");
+    check_offers("after rst_n in test mode");
+    feeder_on = 0;
+    drain(2000, "traffic after rst_n in test mode");
     check_credits("after rst_n in test mode");
     reset_allowed = 0;
-    rebase_drops();
 
     // Back to the functional mode through rst_n
     reset_allowed = 1;

@@ -38,6 +38,10 @@ module louvar_tb_egress (
   longint first_cycle[PORTS];
   bit ready_state[PORTS];
 
+  // A credit pulse held while eg_ready is low, and so also in the last cycle
+  // before it rises
+  bit offer_credit[PORTS];
+
   int cells_seen = 0;
   int truncated = 0;
 
@@ -64,6 +68,7 @@ module louvar_tb_egress (
       cell_ok[j] = 0;
       first_cycle[j] = 0;
       ready_state[j] = 0;
+      offer_credit[j] = 0;
       window_words[j] = 0;
     end
   end
@@ -129,7 +134,11 @@ module louvar_tb_egress (
         end
         granted[j] = 0;
         pending[j] = 0;
+        eg_credit[j] <= offer_credit[j];
         continue;
+      end
+      if (!ready_state[j]) begin
+        offer_credit[j] = 0;
       end
       ready_state[j] = 1;
 

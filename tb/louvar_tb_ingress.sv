@@ -73,6 +73,14 @@ module louvar_tb_ingress (
   int burst_run[PORTS];
   bit burst_open[PORTS];
 
+  // Words held on a port while in_ready is low, and so also in the last cycle
+  // before it rises: a lone word with both marks, or word 0 of a cell whose
+  // other words follow once in_ready is high
+  bit offer_single[PORTS];
+  bit offer_cell[PORTS];
+  int offer_dest[PORTS];
+  int offer_seq[PORTS];
+
   initial begin
     in_valid = '0;
     in_sop = '0;
@@ -89,6 +97,8 @@ module louvar_tb_ingress (
       ready_state[p] = 0;
       burst_run[p] = 0;
       burst_open[p] = 0;
+      offer_single[p] = 0;
+      offer_cell[p] = 0;
     end
   end
 
@@ -108,6 +118,14 @@ module louvar_tb_ingress (
     next_seq[port] = (next_seq[port] + 1) & 16'hffff;
     queue[port].push_back(entry);
     return entry.seq;
+  endfunction
+
+  function automatic void offer(int port, int dest, bit whole_cell);
+    offer_single[port] = !whole_cell;
+    offer_cell[port] = whole_cell;
+    offer_dest[port] = dest;
+    offer_seq[port] = next_seq[port];
+    next_seq[port] = (next_seq[port] + 1) & 16'hffff;
   endfunction
 
   // Headless and stray words and cells sent on purpose without credit take none
@@ -197,6 +215,12 @@ module louvar_tb_ingress (
           end
           credits[p] = 0;
           burst_open[p] = 0;
+          if (offer_single[p] || offer_cell[p]) begin
+            in_valid[p] <= 1'b1;
+            in_sop[p] <= 1'b1;
+            in_eop[p] <= offer_single[p];
+            in_data[32*p +: 32] <= louvar_tb.scoreboard.cell_word(p, offer_dest[p], offer_seq[p], 0);
+          end
           continue;
         end
 
@@ -204,6 +228,24 @@ module louvar_tb_ingress (
           ready_state[p] = 1;
           burst_run[p] = 0;
           burst_open[p] = 1;
+
+          // Word 0 of an offered cell was ignored, so its other words come
+          // in as stray words: one drop and no credit
+          if (offer_cell[p]) begin
+            request_t rest;
+            rest.dest = offer_dest[p];
+            rest.seq = offer_seq[p];
+            rest.kind = HEADLESS;
+            rest.fate = DROP;
+            rest.gap = 0;
+            rest.not_before = 0;
+            current[p] = lay_out(rest);
+            busy[p] = 1;
+            word[p] = 1;
+            bubble_done[p] = 0;
+          end
+          offer_single[p] = 0;
+          offer_cell[p] = 0;
         end
 
         // Credits
