@@ -48,6 +48,7 @@ module louvar_pg_port
     .clk         (clk),
     .rst         (rst),
     .in_valid    (in_valid),
+    .in_ready    (in_ready),
     .in_sop      (in_sop),
     .in_eop      (in_eop),
     .in_data     (in_data),

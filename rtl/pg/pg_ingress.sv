@@ -10,6 +10,7 @@ module pg_ingress
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 in_valid,
+  input  logic                 in_ready,
   input  logic                 in_sop,
   input  logic                 in_eop,
   input  logic [31:0]          in_data,
@@ -66,11 +67,13 @@ module pg_ingress
   logic [1:0]           lane;
 
   // Input register
+  // in_ready rises one cycle after the reset ends, and a word sent in that
+  // cycle is ignored, as a word sent in reset is.
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid_q <= 1'b0;
     end else begin
-      word_valid_q <= in_valid;
+      word_valid_q <= in_valid & in_ready;
     end
   end
 

@@ -69,11 +69,13 @@ module egress
   logic [4:0] cells_stored;
   logic       start;
 
+  // eg_ready rises one cycle after the reset ends, and a pulse in that cycle
+  // is ignored, as a pulse in reset is.
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_pulse <= 1'b0;
     end else begin
-      credit_pulse <= eg_credit;
+      credit_pulse <= eg_credit & eg_ready;
     end
   end
 
