@@ -119,6 +119,7 @@ early-pg: $(PG)/4_place.odb
 # Checks of the project's own that sign-off needs, added to by each level
 SIGNOFF_CHECKS += check-floorplan-pg own-checks
 include flow/checks.mk
+include flow/handoff.mk
 
 # Report folders of the functional runs
 CI_OUT := $(BUILD)/ci
@@ -140,11 +141,14 @@ ci:
 	$(MAKE) synth-top
 	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --early $(BUILD)/louvar_sch/synth/synth.v
 
+# A release runs with SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) finish-pg
-	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) finish-top
-	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) $(SIGNOFF_CHECKS)
 
 clean:

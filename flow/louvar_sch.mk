@@ -1,6 +1,6 @@
 # Plane top louvar_sch: synthesis, layout stages and the top's own checks
 
-.PHONY: abstract-top handoff synth-top floorplan-top pdn-top scan-top place-top cts-top route-top eco-top finish-top \
+.PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top eco-top finish-top \
         picture-top check-keepout-top check-keepout-fault-top check-insertion-top early-top top-views
 
 TOP := $(BUILD)/louvar_sch
@@ -121,25 +121,3 @@ check-insertion-top: $(TOP)/7_final.odb $(PG)/7_final.odb
 
 early-top: $(TOP)/synth/synth.v
 	$(SIGNOFF) run signoff/louvar_sch.toml --early $(TOP)/synth/synth.v
-
-# Hand-off views of the plane: GDS, LEF, Liberty by corner, netlists, parasitics and constraints
-HANDOFF := $(BUILD)/handoff
-
-abstract-top: $(TOP)/7_final.odb
-	for corner in SS TT FF; do \
-	  $(call layout,flow/common/abstract.tcl,$(TOP)/logs/abstract_$$corner.log,$(TOP_ENV) \
-	    ABSTRACT_FROM=$(TOP)/7_final.odb ABSTRACT_CORNER=$$corner CORNERS=$$corner ABSTRACT_VIEW=1) || exit 1; \
-	done
-
-handoff: finish-pg finish-top abstract-top
-	mkdir -p $(HANDOFF)
-	cp $(TOP)/7_final.gds $(HANDOFF)/louvar_sch.gds
-	cp $(TOP)/abstract/louvar_sch.lef $(TOP)/abstract/louvar_sch_ss.lib $(TOP)/abstract/louvar_sch_tt.lib \
-	  $(TOP)/abstract/louvar_sch_ff.lib $(HANDOFF)/
-	cp $(TOP)/7_final.v $(HANDOFF)/louvar_sch.v
-	cp $(PG)/7_final.v $(HANDOFF)/louvar_pg.v
-	cp $(TOP)/7_final.spef $(HANDOFF)/louvar_sch.spef
-	cp $(PG)/7_final.spef $(HANDOFF)/louvar_pg.spef
-	cp $(TOP_SDC) $(PG_SDC) $(HANDOFF)/
-	cp macros/louvar_pll/louvar_pll.lef macros/louvar_pll/louvar_pll_*.lib macros/louvar_pll/louvar_pll.v $(HANDOFF)/
-	ls -l $(HANDOFF)

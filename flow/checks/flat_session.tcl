@@ -66,6 +66,20 @@ set_propagated_clock [all_clocks]
 set failures 0
 set session "${mode}_$corner"
 
+# Endpoints that the constraints leave unconstrained, listed for the hand-off read-back, which
+# must find no others
+with_output_to_variable unconstrained_report {
+    check_setup -verbose -unconstrained_endpoints
+}
+set unconstrained 0
+foreach line [split $unconstrained_report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name]} continue
+    puts "UNCONSTRAINED $session $name"
+    incr unconstrained
+}
+puts "FIGURE flat_unconstrained_$session $unconstrained"
+
 if {"slack" in $checks} {
     source [file dirname [info script]]/flat_slack.tcl
 }
