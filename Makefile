@@ -141,7 +141,7 @@ ci:
 	$(MAKE) synth-top
 	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --early $(BUILD)/louvar_sch/synth/synth.v
 
-# A release runs with SIGNOFF_FLAGS="--release --record".
+# A release records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 
 signoff:
