@@ -565,8 +565,10 @@ eight ``link_clk`` cycles after ``rst_n`` falls, because the divide-by-2 is
 held in reset with the rest of the plane, and it starts again when the PLL
 is ready after ``rst_n`` rises. During a relock both clocks stop low while the
 PLL is in reset, and they run at the new frequency only once the PLL has
-locked. ``link_clk`` is also low before the PLL first locks. A stopped clock
-never rests high, so the first edge after a stop is always a rising one.
+locked. ``link_clk`` is also low before the PLL first locks. Until the PLL
+has first locked and the divide-by-2 has first been reset, ``axi_clk`` holds
+the power-up value of the divider, which is unknown. From then on a stopped
+clock never rests high, so the first edge after a stop is always a rising one.
 
 Release after a reset
 ---------------------

@@ -252,9 +252,12 @@ module louvar_tb;
 
   // Stopped clocks rest low, checked on the reference clock. A clock seen
   // high and still twice in a row is a fault; once may be an edge that falls
-  // in the same time step as the check.
+  // in the same time step as the check. axi_clk is checked only from its first
+  // falling edge on, because the divider holds its unknown power-up value until
+  // it is first reset.
   realtime link_change = 0;
   realtime axi_change = 0;
+  bit axi_clk_fallen = 0;
   int link_high_checks = 0;
   int axi_high_checks = 0;
 
@@ -272,11 +275,12 @@ module louvar_tb;
 
   always @(negedge axi_clk) begin
     axi_change = $realtime;
+    axi_clk_fallen = 1;
   end
 
   always @(posedge ref_clk) begin
     link_high_checks = ($realtime - link_change > 20.0 && link_clk !== 1'b0) ? link_high_checks + 1 : 0;
-    axi_high_checks = ($realtime - axi_change > 20.0 && axi_clk !== 1'b0) ? axi_high_checks + 1 : 0;
+    axi_high_checks = (axi_clk_fallen && $realtime - axi_change > 20.0 && axi_clk !== 1'b0) ? axi_high_checks + 1 : 0;
     if (link_high_checks == 2) begin
       scoreboard.fail($sformatf("link_clk stopped at %b at %0.1f ns, not low", link_clk, $realtime));
     end
