@@ -51,8 +51,54 @@ take 30% of the core period. Every minimum delay is 0, so hold is checked as if 
 register were clocked at the mean arrival with no wire at all. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF, as at the top's own ports.
 
-The clock reaches the partition's ``clk`` pin 290 ps after ``u_pll/clk_out`` at most, and the
-tree inside takes 270 ps at most. In the partition the pin feeds two trunk buffers, one in
-each logic column, and a tree below each. After routing, the registers behind the ingress
-ports arrive 199 ps after the ``clk`` pin on average at SS and those behind the north ports
-188 ps, each group within 19 ps of its own mean.
+Clock split
+-----------
+
+The specification allows 595 ps of insertion delay from ``u_pll/clk_out`` to every flop and
+memory of both levels (714 ps for ``clk_axi``), with 100 ps of skew. The top's part runs from
+the PLL at the west end of the top band through the core clock mux and the root buffer to the
+four ``clk`` pins on the partitions' north edges. The farthest pin, that of ``u_pg3``, lies
+about 520 um of trunk from the PLL, and the top balances the other three pins to it. Inside
+the partition the pin feeds two trunk buffers, one in each logic column, and a tree below each.
+
+We give the top 345 ps to each ``clk`` pin and the partition 250 ps from its pin to its last
+sink, 595 ps in all. The flat clock check (``check-clocks``) fails a layout in which any pin
+or any partition's tree takes more than its share, and it measures the whole path against
+595 ps, 714 ps and 100 ps as well.
+
+=====================================  ==========  ===================
+Part of the path (SS, run top-21)   Share (ps)  Measured (ps)
+=====================================  ==========  ===================
+PLL output to the ``clk`` pins         345         312.2 to 325.5
+``clk`` pin to the partition's sinks   250         138.1 to 185.5
+PLL output to any sink, ``clk_core``   595         451.4 to 511.0
+PLL output to any sink, ``clk_axi``    714         476.6 to 481.3
+Skew over both clocks and levels       100         59.6
+=====================================  ==========  ===================
+
+The top's own registers are balanced to the partitions' registers rather than to the pins, so
+that a port path sees about the same clock at both ends. For example, the registers behind the
+ingress ports of ``u_pg0`` arrive at 498.2 ps on average, and the top's egress registers
+at 496.0 ps.
+
+Measured slack
+--------------
+
+The table gives the worst flat slack through each port group of each copy, setup at SS and
+hold at FF, in functional mode with extracted parasitics of both levels. It is written by
+``scripts/budget_table.py`` from the flat timing check of run top-21, which fails the layout
+if any entry is negative.
+
+=================  ===========  ===========  ===========  ===========  ==========  ==========  ==========  ==========
+Port group         u_pg0 setup  u_pg1 setup  u_pg2 setup  u_pg3 setup  u_pg0 hold  u_pg1 hold  u_pg2 hold  u_pg3 hold
+=================  ===========  ===========  ===========  ===========  ==========  ==========  ==========  ==========
+``ingress_in``     +299.7       +306.4       +307.4       +298.9       +38.1       +40.3       +37.8       +45.5
+``ingress_out``    +339.3       +345.3       +345.0       +337.9       +86.4       +76.0       +78.4       +88.6
+``grant``          +352.4       +452.1       +455.1       +383.9       +199.1      +114.1      +109.0      +197.2
+``request``        +769.3       +782.2       +777.2       +693.8       +17.1       +27.3       +17.6       +16.2
+``departure``      +902.0       +878.4       +860.3       +892.9       +3.6        +9.7        +13.7       +4.9
+``voq_limit``      +596.8       +524.0       +363.4       +251.6       +134.3      +182.9      +242.0      +286.4
+``drop_events``    +779.8       +513.3       +363.2       +392.4       +24.4       +93.6       +162.1      +193.4
+``reset_scan_en``  +232.2       +461.4       +367.3       +265.4       +255.0      +155.4      +196.5      +243.4
+``scan``           +380.1       +567.6       +576.2       +590.4       +63.6       +98.4       +92.3       +43.3
+=================  ===========  ===========  ===========  ===========  ==========  ==========  ==========  ==========

@@ -86,3 +86,17 @@ top-19,louvar_sch,routing,-93.7,-2237.1,10.0,408,0,,,global route estimate
 top-19,louvar_sch,eco,-4.3,-4.3,8.0,,0,6077,51094,routed repair on extracted wires
 top-19,louvar_sch,finish,78.8,0,10.7,,0,6077,51094,extracted; flat setup +154.7 and hold +7.9 in own check
 top-19,louvar_sch,sign-off,160.3,0,13.2,,0,6123,52129,SIGNOFF PASS: 29 checks; IR VDD 1.77% VSS 2.38% VDDA 1.40%; 216.3 mW
+top-20a,louvar_sch,routing,,,,4,,,,crossbar stages held: 4 input rows and 3 select rows 30 um up; stopped at global route
+top-20b,louvar_sch,routing,,,,2,,,,8 input rows and 5 select rows 30 um up; stopped at global route
+top-20c,louvar_sch,routing,,,,7,,,,6 input rows and 4 select rows 30 um up; stopped at global route
+top-20d,louvar_sch,routing,,,,0,,,,8 input rows and 5 select rows 35 um up; routed
+top-20e,louvar_sch,routing,,,,9,,,,4 input rows and 3 select rows 35 um up; stopped at global route
+pg-07,louvar_pg,placement,120.6,0,-24.7,,,8914,21552,RTL: a word offered before in_ready rises is ignored
+pg-07,louvar_pg,clock tree,6.5,0,10.1,,,9158,24350,
+pg-07,louvar_pg,routing,65.9,0,10.1,0,0,9192,24673,
+pg-07,louvar_pg,finish,81.5,0,9.3,0,0,9192,24673,
+top-21,louvar_sch,placement,94.6,0,-30.4,,,4672,33560,crossbar stages held; HPWL 332.5 mm at first placement; RTL: credit pulse before eg_ready ignored
+top-21,louvar_sch,clock tree,30.6,0,10.1,,,5052,37827,3977 hold buffers with the kit's delay cells
+top-21,louvar_sch,routing,18.2,0,10.3,0,0,5197,41552,no global-route overflow
+top-21,louvar_sch,eco,92.3,0,7.8,,0,5204,41664,routed repair on extracted wires
+top-21,louvar_sch,finish,158.9,0,11.0,,0,5204,41664,extracted; 4982 hold buffers in all
