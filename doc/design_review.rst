@@ -7,7 +7,9 @@ alone, by working concrete cases through it and recomputing its budgets. Each
 row is a fault shown by a failing case. Rows R1 to R17 come from that review,
 and S1 to S5 from a second review of the specification's resets, relock and
 scheduling. L1 is a change of the pipeline that layout called for, reviewed in
-the same way before it went in. The fixes are in the plan and the interface specification, and any
+the same way before it went in. B1 is a fault that a bench check found after
+the RTL freeze. T1 to T5 name the run that applies each reset alone in
+mid-traffic, with an access in the first cycle after it ends. The fixes are in the plan and the interface specification, and any
 later change to the architecture is reviewed the same way.
 
 Bench runs are named by their plusargs, such as ``test=errors``.
@@ -207,3 +209,47 @@ Bench runs are named by their plusargs, such as ``test=errors``.
        to 34 cycles against 38.
      - ``test=backtoback``, ``test=latency`` (34 cycles), runs top-05 and
        top-06
+   * - B1
+     - A word on ``in_valid`` or a pulse on ``eg_credit`` in the cycle before
+       ``in_ready`` or ``eg_ready`` rises, when the core reset has ended but
+       the ready is still low, was taken: a link given 48 credits then held
+       49, and an output given only that pulse sent a cell.
+     - serious
+     - Each input register takes its input only while its ready is high
+       (commit ``532eda5``), as the interface says.
+     - ``test=rstn``, ``test=softreset``, ``test=relock``, ``test=testmode``
+   * - T1
+     - ``rst_n`` falls with cells in every queue and rises again.
+     - reset
+     - Outputs are low in reset, the readies, first credit, ``axi_clk`` and
+       AXI readies come at the counts of the interface, a read in the first
+       ``axi_clk`` cycle returns the reset value, and queued cells go out on
+       the first credit.
+     - ``test=rstn``
+   * - T2
+     - ``rst_axi_n`` alone falls during traffic.
+     - reset
+     - A read in the first cycle after release is taken, the AXI readies rise
+       at the fifth ``axi_clk`` edge, registers other than ``PLL_CFG`` read
+       their defaults, no cell is lost and the drop counts are kept.
+     - ``test=axireset``
+   * - T3
+     - ``CTRL.SOFT_RESET`` is written during traffic.
+     - reset
+     - ``in_ready`` rises five edges after the write's response and the first
+       credit one edge later; a read on the first ``axi_clk`` cycle after the
+       response is answered, and each link gets 48 credits in a row.
+     - ``test=softreset``
+   * - T4
+     - A relock resets the AXI slave while a read is issued.
+     - reset
+     - The read is taken when the readies rise, at ``link_clk`` edge 14, and
+       one credit given across the relock carries exactly one cell.
+     - ``test=relock``
+   * - T5
+     - ``rst_n`` pulses with ``test_mode`` high while cells are in flight.
+     - reset
+     - Cells in flight are cut, the readies rise at ``test_clk`` edge 1, a
+       read returns the reset value, and the queues drain with every credit
+       back.
+     - ``test=testmode``
