@@ -2,145 +2,449 @@
 Louvar-SCH integration
 ======================
 
-Louvar-SCH is handed to chip integration as one routed block, ``louvar_sch``,
-of 576 x 230 um with its long side east-west. It contains the four port groups,
-32 memory macros and the PLL, and the fabric element places 16 copies. Ingress
-link layers connect on its south edge and egress link layers on its north edge.
-The ports and registers are specified in the "Louvar-SCH interface", and the design in the "Louvar-SCH plan".
+Louvar-SCH is one switch plane of the fabric element, delivered as the routed block
+``louvar_sch``, and the fabric element places 16 of them. Cells come in from the ingress link
+layers on the south edge and leave to the egress link layers on the north edge. Registers,
+clocks, resets, test and the PLL supply are on the west edge. Inside are four copies of the
+port group ``louvar_pg``, 16 SRAMs in the port groups, 16 register files along the north edge
+and the PLL ``u_pll`` in the west column. The ports and registers are specified in the
+"Louvar-SCH interface" and the design in the "Louvar-SCH plan".
+
+Figures below come from the layouts of runs pg-07 (port group) and top-21 (plane), and each
+names its run. A release run replaces them.
+
+.. list-table:: The block
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - figure
+     - value
+     - run
+   * - outline
+     - 576 x 230 um, long side east-west
+     - top-21
+   * - port groups
+     - 115 x 146.88 um each, lower left corners at x = 80.256, 206.400, 332.544 and 458.688 um,
+       y = 6.528 um
+     - top-21
+   * - PLL
+     - 50 x 40 um, lower left corner at (10.176, 170.496) um
+     - top-21
+   * - cells after routing
+     - 24,673 in each port group, 41,664 in the top
+     - pg-07, top-21
 
 Pins
 ====
 
+Every signal pin is on the die boundary. Ingress pins are on M5 along the south edge, each one
+directly below the port group pin it feeds, so each port's pins sit under that port's quarter
+of its port group. Egress pins are on M5 along the north edge, each port's pins spread over
+the same column. West pins are on M4 at a pitch of 0.96 um and start just south of the PLL
+keep-out. No signal pin is on the east edge.
+
+The table is written by ``scripts/pin_table.py`` from the final DEF of the plane
+(``build/louvar_sch/7_final.def``, run top-21) with
+``python3 scripts/pin_table.py --def build/louvar_sch/7_final.def``. Positions are pin centres
+in um from the lower left corner of the block: x on the south and north edges, listed west
+to east, and y on the west edge, listed north to south. A row on the south or north edge is
+one port, and one-bit signals are that port's bit.
+
+.. Written by scripts/pin_table.py from build/louvar_sch/7_final.def: 1314 signal pins (592 south, 592 north, 130 west), 4 supply pins.
+
+=====  =======================  =====  ==========  =========  ==============  ===========================================================================================================
+Edge   Group                    Layer  First (um)  Last (um)  Pitch (um)      Pins, in order
+=====  =======================  =====  ==========  =========  ==============  ===========================================================================================================
+south  port 0                   M5     81.612      107.628    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[0]`` to ``in_data[31]``, ``in_ready``, ``in_credit``
+south  port 1                   M5     110.364     136.380    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[32]`` to ``in_data[63]``, ``in_ready``, ``in_credit``
+south  port 2                   M5     139.116     165.132    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[64]`` to ``in_data[95]``, ``in_ready``, ``in_credit``
+south  port 3                   M5     167.868     193.884    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[96]`` to ``in_data[127]``, ``in_ready``, ``in_credit``
+south  port 4                   M5     207.756     233.772    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[128]`` to ``in_data[159]``, ``in_ready``, ``in_credit``
+south  port 5                   M5     236.508     262.524    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[160]`` to ``in_data[191]``, ``in_ready``, ``in_credit``
+south  port 6                   M5     265.260     291.276    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[192]`` to ``in_data[223]``, ``in_ready``, ``in_credit``
+south  port 7                   M5     294.012     320.028    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[224]`` to ``in_data[255]``, ``in_ready``, ``in_credit``
+south  port 8                   M5     333.900     359.916    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[256]`` to ``in_data[287]``, ``in_ready``, ``in_credit``
+south  port 9                   M5     362.652     388.668    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[288]`` to ``in_data[319]``, ``in_ready``, ``in_credit``
+south  port 10                  M5     391.404     417.420    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[320]`` to ``in_data[351]``, ``in_ready``, ``in_credit``
+south  port 11                  M5     420.156     446.172    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[352]`` to ``in_data[383]``, ``in_ready``, ``in_credit``
+south  port 12                  M5     460.044     486.060    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[384]`` to ``in_data[415]``, ``in_ready``, ``in_credit``
+south  port 13                  M5     488.796     514.812    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[416]`` to ``in_data[447]``, ``in_ready``, ``in_credit``
+south  port 14                  M5     517.548     543.564    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[448]`` to ``in_data[479]``, ``in_ready``, ``in_credit``
+south  port 15                  M5     546.300     572.316    0.720 to 0.768  ``in_valid``, ``in_sop``, ``in_eop``, ``in_data[480]`` to ``in_data[511]``, ``in_ready``, ``in_credit``
+north  port 0                   M5     81.228      107.148    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[0]`` to ``eg_data[31]``, ``eg_ready``, ``eg_credit``
+north  port 1                   M5     109.980     135.900    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[32]`` to ``eg_data[63]``, ``eg_ready``, ``eg_credit``
+north  port 2                   M5     138.732     164.652    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[64]`` to ``eg_data[95]``, ``eg_ready``, ``eg_credit``
+north  port 3                   M5     167.484     193.404    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[96]`` to ``eg_data[127]``, ``eg_ready``, ``eg_credit``
+north  port 4                   M5     207.372     233.292    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[128]`` to ``eg_data[159]``, ``eg_ready``, ``eg_credit``
+north  port 5                   M5     236.124     262.044    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[160]`` to ``eg_data[191]``, ``eg_ready``, ``eg_credit``
+north  port 6                   M5     264.876     290.796    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[192]`` to ``eg_data[223]``, ``eg_ready``, ``eg_credit``
+north  port 7                   M5     293.628     319.548    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[224]`` to ``eg_data[255]``, ``eg_ready``, ``eg_credit``
+north  port 8                   M5     333.516     359.436    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[256]`` to ``eg_data[287]``, ``eg_ready``, ``eg_credit``
+north  port 9                   M5     362.268     388.188    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[288]`` to ``eg_data[319]``, ``eg_ready``, ``eg_credit``
+north  port 10                  M5     391.020     416.940    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[320]`` to ``eg_data[351]``, ``eg_ready``, ``eg_credit``
+north  port 11                  M5     419.772     445.692    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[352]`` to ``eg_data[383]``, ``eg_ready``, ``eg_credit``
+north  port 12                  M5     459.660     485.580    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[384]`` to ``eg_data[415]``, ``eg_ready``, ``eg_credit``
+north  port 13                  M5     488.412     514.332    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[416]`` to ``eg_data[447]``, ``eg_ready``, ``eg_credit``
+north  port 14                  M5     517.164     543.084    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[448]`` to ``eg_data[479]``, ``eg_ready``, ``eg_credit``
+north  port 15                  M5     545.916     571.836    0.720           ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data[480]`` to ``eg_data[511]``, ``eg_ready``, ``eg_credit``
+west   clocks, resets and test  M4     156.492     149.772    0.960           ``ref_clk``, ``link_clk``, ``axi_clk``, ``test_clk``, ``rst_n``, ``rst_axi_n``, ``test_mode``, ``scan_en``
+west   scan chains              M4     148.812     134.412    0.960           ``scan_in[k]`` and ``scan_out[k]`` alternately, k = 0 to 7
+west   AXI write address        M4     133.452     120.972    0.960           ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[0]`` to ``axi_awaddr[11]``
+west   AXI write data           M4     120.012     84.492     0.960           ``axi_wvalid``, ``axi_wready``, ``axi_wdata[0]`` to ``axi_wdata[31]``, ``axi_wstrb[0]`` to ``axi_wstrb[3]``
+west   AXI write response       M4     83.532      80.652     0.960           ``axi_bvalid``, ``axi_bready``, ``axi_bresp[0]`` to ``axi_bresp[1]``
+west   AXI read address         M4     79.692      67.212     0.960           ``axi_arvalid``, ``axi_arready``, ``axi_araddr[0]`` to ``axi_araddr[11]``
+west   AXI read data            M4     66.252      32.652     0.960           ``axi_rvalid``, ``axi_rready``, ``axi_rresp[0]`` to ``axi_rresp[1]``, ``axi_rdata[0]`` to ``axi_rdata[31]``
+=====  =======================  =====  ==========  =========  ==============  ===========================================================================================================
+
+====  ======  =====  ==================================================================================================================
+Pin   Use     Layer  Shapes
+====  ======  =====  ==================================================================================================================
+VDD   power   M9     53 vertical straps in 59 pieces, 1.600 um wide, x = 9.560 to 571.160 at a pitch of 10.800 um, y = 2.151 to 227.619
+VDDA  power   M8     one shape of 2.000 x 2.000 um, centre x = 1.000, y = 178.496
+VSS   ground  M9     53 vertical straps in 60 pieces, 1.600 um wide, x = 4.160 to 565.760 at a pitch of 10.800 um, y = 2.151 to 227.619
+VSSA  ground  M8     one shape of 2.000 x 2.000 um, centre x = 1.000, y = 202.496
+====  ======  =====  ==================================================================================================================
+
+The M9 straps near the PLL are cut around its keep-out, which is why some straps are in two
+pieces. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it and every output with a
+load of 10 fF.
+
+Clocks and port timing
+======================
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 12 53
+   :widths: 14 8 18 60
 
-   * - pins
-     - edge
-     - placement
-   * - ``in_*``
-     - south
-     - port order from west to east, each port's pins under its port group
-   * - ``eg_*``
-     - north
-     - port order from west to east
+   * - pin
+     - dir
+     - clock
+     - use
+   * - ``ref_clk``
+     - in
+     - 100 MHz
+     - PLL reference and the PLL sequencer's clock, needed at all times
+   * - ``link_clk``
+     - out
+     - 850 MHz (1,176 ps)
+     - ``clk_core`` forwarded, the clock of every ingress and egress link layer
+   * - ``axi_clk``
+     - out
+     - 425 MHz (2,352 ps)
+     - ``clk_axi`` forwarded, the clock of the AXI4-Lite master
+   * - ``test_clk``
+     - in
+     - 100 MHz
+     - scan shift, used only with ``test_mode`` high
+
+``clk_core`` starts at the PLL output ``u_pll/clk_out`` and ``clk_axi`` is divided from it,
+so both start inside the block. ``link_clk`` and ``axi_clk`` bring them out, and the link
+layers and the AXI master must be clocked from these two pins and from nothing else.
+``clk_axi`` is related to ``clk_core``, and every ``clk_axi`` edge falls on a ``clk_core``
+edge.
+
+Port budgets count from the mean clock arrival at our registers. The constraints give the
+time outside the block for each interface, and the link layer or the AXI master must fit
+its own path from its flop to our pin (or back) into that time. Because the budget starts
+at our registers' mean clock arrival, the chip's tree behind ``link_clk`` (or ``axi_clk``)
+must bring the link layers' flops to the same insertion delay from ``u_pll/clk_out`` as our
+registers below. Any difference is taken from the budget, or from hold if the link layer's
+flops are clocked late. The minimum delay is 0 ps at every port, so hold needs nothing more
+than that balance. The uncertainty is 35 ps for setup, which includes the PLL's jitter, and
+10 ps for hold.
+
+.. list-table:: Port budgets in ``func``, from the constraints
+   :header-rows: 1
+   :widths: 44 14 14 14
+
+   * - ports
+     - clock
+     - input, outside
+     - output, outside
+   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``, ``in_credit``, ``in_ready``
+     - ``link_clk``
+     - 470 ps
+     - 470 ps
+   * - ``eg_credit`` in, ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data``, ``eg_ready`` out
+     - ``link_clk``
+     - 530 ps
+     - 590 ps
    * - ``axi_*``
-     - west
-     - north and south of the PLL
-   * - ``ref_clk``, ``link_clk``, ``axi_clk``
-     - west
-     -
-   * - ``rst_n``, ``rst_axi_n``
-     - west
-     -
-   * - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - west
-     -
-   * - ``VDDA``, ``VSSA``
-     - west
-     - beside the PLL, which is within 20 um of the west edge
-   * - ``VDD``, ``VSS``
-     - top
-     - M8 and M9 mesh over the whole block
+     - ``axi_clk``
+     - 1,000 ps
+     - 1,000 ps
 
-Exact pin positions are in the LEF. Signals use M1 to M7 inside the block, and
-M8 and M9 carry its power mesh. The chip therefore routes no signals over the
-block.
+.. list-table:: Clock arrival at the port registers, flat timing of both levels at SS
+   :header-rows: 1
+   :widths: 40 30 30
 
-Clocks
-======
+   * - registers
+     - mean (ps)
+     - farthest from the mean (ps)
+   * - ingress, each port group's south registers
+     - 487.3 to 500.8
+     - 15.9
+   * - egress
+     - 496.0
+     - 5.2
+   * - AXI
+     - 478.5
+     - 1.9
 
-The block makes its 850 MHz clock from the 100 MHz ``ref_clk``, and ``ref_clk``
-must run before ``rst_n`` rises. Both link layers are clocked from our PLL
-through ``link_clk``, and the AXI master through ``axi_clk`` at 425 MHz. These
-are forwarded copies of ``clk_core`` and ``clk_axi``, and the port budgets hold
-only if the link layers and the AXI master use them.
+These arrivals come from the flat clock check of top-21, from ``u_pll/clk_out``. At FF the
+ingress registers stay within 10.6 ps of their mean, and the egress and AXI registers within
+6.1 ps. Over all flop and memory clock pins ``clk_core`` arrives at 451.4 to 511.0 ps and
+``clk_axi`` at 476.6 to 481.3 ps, with a skew of 59.6 ps (top-21).
 
-Insertion delay from the PLL's output to all flop and macro clock pins in the
-block is held to the limits in the plan's Clock tree section. The link layers'
-trees must be balanced to the same insertion delay, because the port budgets
-count from the mean clock arrival at our port registers. The budgets themselves
-are in the plan's Timing section and in the SDC.
+The Liberty views of ``louvar_sch`` time no data port. ``clk_core`` and ``clk_axi`` start at
+the PLL inside the block, so the timing model has no input clock pin to relate the link and
+AXI ports to, and those ports carry only their capacitance and transition limits. Its arcs
+are those of ``ref_clk`` (its insertion delay, and the setup of ``rst_n`` against it) and the
+delay of the forwarded clocks at ``link_clk`` and ``axi_clk``, which the model relates to
+those pins themselves. The timing of the link and AXI ports is the port budgets above, which
+the stand-alone constraints of the hand-off give as input and output delays against
+``clk_core`` and ``clk_axi``, each with the register nearest the mean arrival as its
+reference pin. A chip-level timing run should therefore read the netlists, parasitics and
+constraints of the hand-off rather than time the block from its Liberty alone.
 
-In test mode (``test_mode`` = 1) all clocks of the block are ``test_clk``,
-including the forwarded ones, and the PLL is held in reset. ``test_mode`` is
-static and must be low in functional operation.
+Reset and PLL programming
+=========================
 
-Resets
-======
+``ref_clk`` must run at 100 MHz while ``rst_n`` is low and stay running afterwards. With
+``rst_n`` low the PLL is out of reset at its default setting (850 MHz), so it locks and
+``link_clk`` runs, and the clocked resets of the plane act on it. ``rst_n`` must therefore
+stay low for the PLL's lock time after ``ref_clk`` is stable, and for some link clock cycles
+after that. The analog team's figures give no lock time. The simulation model of the PLL
+locks 400 ns after it leaves reset, and we use that figure until the analog team gives one.
+``test_mode`` must be low throughout.
 
-``rst_n`` resets the whole plane and ``rst_axi_n`` only the AXI slave and its
-registers. Both are asynchronous and are synchronized inside. While ``rst_n``
-is low the PLL runs at its default setting, and the forwarded clocks keep
-running. After ``rst_n`` rises the plane relocks the PLL at the default setting
-and holds all ready outputs low until it is done.
+A normal start:
 
-A normal start is as follows:
+#. Start ``ref_clk`` with ``rst_n`` and ``rst_axi_n`` low, and wait for the PLL to lock.
+#. Raise ``rst_n`` and ``rst_axi_n``. The sequencer relocks the PLL at the default setting,
+   which takes 27 reference cycles (270 ns) plus the lock time, and then releases the core
+   and AXI domains. ``axi_clk`` is stopped low during this time.
+#. The AXI master's first transaction is accepted in the first cycle in which
+   ``axi_awready`` or ``axi_arready`` is high.
+#. When ``in_ready`` rises, each ingress link layer receives 48 ``in_credit`` pulses (one for
+   each ``CELLS`` slot), one a cycle. It may send a cell against the first of them.
+#. When ``eg_ready`` rises, each egress link layer gives its free buffers as ``eg_credit``
+   pulses, since the egress credit counters start at zero.
 
-#. Start ``ref_clk`` with ``rst_n`` and ``rst_axi_n`` low.
-#. Release ``rst_n`` and ``rst_axi_n``.
-#. Wait for the AXI readies, then program the registers.
-#. Start sending cells once ``in_ready`` is high and credits have arrived.
+Release 1.0 has one known fault at power-up. The ``SOFT_RESET`` register is cleared only by
+the clocked AXI reset, which cannot act before the PLL first locks. If it powers up at 1, the
+core domain leaves reset only once ``axi_clk`` runs, and ``axi_clk`` then starts a few cycles
+before ``in_ready`` rises rather than six cycles after. The readies, credits and the first
+accesses still follow the rules above, and every later reset gives the specified counts. The
+fix, an asynchronous clear of the register from ``rst_n``, is not yet in the RTL.
 
-The egress link layers give their free buffers as credits once ``eg_ready`` is
-high, and again after each core reset, since the egress credit counters start
-at zero.
+To run the PLL at another setting, write the setting to ``PLL_CFG`` (0x080), then write 1 to
+``PLL_CMD`` (0x084) and wait for its write response. The block then drops its readies,
+resets the core and AXI domains, relocks and starts again as in steps 3 to 5, so cells held
+in the plane are lost and the link layers start again from their credits. ``PLL_STATUS``
+(0x088) then reads the applied setting. A setting at which the PLL never locks is cleared
+only by ``rst_n``. What each reset does at the ports, and the order of accesses around a
+relock, are specified in the "Louvar-SCH interface", sections Resets and Where requests meet.
 
-PLL supply and keep-out
-=======================
-
-The PLL has a separate supply, ``VDDA`` and ``VSSA``, at core voltage. It
-enters on two west-edge pins and runs on separate straps to the PLL's west
-side, and it is never joined to ``VDD`` or ``VSS``, inside the block or outside
-it. The chip must bring a clean, low-resistance feed to these pins.
-
-The PLL has a halo of 10 um that holds no cells, and no signal is routed over
-it on M1 to M7. Both are inside the block and need nothing from the chip.
-
-The core grid's IR analysis assumes supply at the chip's bump pads above the
-block's M9 straps. The source points are listed in the block's sign-off
-configuration, and the chip's bumps must match them.
-
-Scan
-====
-
-Eight scan chains enter on ``scan_in[7:0]`` and leave on ``scan_out[7:0]`` on
-the west edge, and shift at 100 MHz with ``test_mode`` and ``scan_en`` high.
-Reset and lock synchronizers, the PLL's control flops, ``PLL_CFG`` and the
-relock toggle are not on the chains.
-
-Views
+Power
 =====
 
-``make handoff`` builds the views below from a clean checkout into
-``build/handoff/``.
+The core rails ``VDD`` and ``VSS`` enter through the M9 straps listed above. The grid analysis
+assumes a bump array over the block on a 36 um grid, with the bump in column c and row r
+centred at ((c + 0.5) x 36, (r + 0.5) x 36) um from the lower left corner, ``VDD`` where c + r
+is even and ``VSS`` where it is odd, and a 16 um pad. Each M9 strap of the bump's net under
+its pad is fed at three points 6 um apart, 236 points on ``VDD`` and 233 on ``VSS``, listed as
+the power sources of the top's sign-off configuration. Bumps over the PLL and its keep-out
+have fewer feed points or none, because the core grid stops short of the PLL. The chip's
+bumps must stand where these points are, or the analysis does not hold for it.
 
-.. list-table::
+The static drop limit is 3% of each core rail, shared between the levels because their
+drops add. Sign-off reads the drop with ideal supplies at the feed points, the TT power of
+the testbench's workload run and the 0.7 V nominal supply, so 3% is 21 mV.
+
+.. list-table:: Static drop of the core rails
    :header-rows: 1
-   :widths: 20 80
+   :widths: 28 14 22 22 14
 
-   * - view
-     - contents
-   * - GDS
-     - the routed block with the port groups merged, and the PLL as an abstract
-       to be replaced by the analog team's layout
-   * - LEF
-     - outline, pins and obstructions of the block
-   * - Liberty
-     - timing views at SS, TT and FF
-   * - netlist
-     - the routed Verilog netlist of both levels
-   * - SPEF
-     - extracted parasitics of both levels
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+   * - level
+     - share
+     - ``VDD``
+     - ``VSS``
+     - run
+   * - port group
+     - 0.5%
+     - 0.24% (1.67 mV)
+     - 0.23% (1.60 mV)
+     - pg-07
+   * - top
+     - 2.5%
+     - 1.51% (10.5 mV)
+     - 2.35% (16.5 mV)
+     - top-21
+   * - both levels
+     - 3.0%
+     - 1.74%
+     - 2.58%
+     - pg-07, top-21
+   * - left for the chip
+     - none
+     - 1.26%
+     - 0.42%
+     - pg-07, top-21
+
+The shares leave the chip no part of the 3%, while the drops as built leave 1.26% on ``VDD``
+and 0.42% on ``VSS`` for the bumps, package and anything above the M9 straps. The sum of the
+two levels is a bound, since their worst points need not be at the same place.
+
+``VDDA`` and ``VSSA`` are the PLL's own supply at core voltage. Each enters on its M8 pin on
+the west edge and runs on a 2 um M8 strap, doubled by an M9 strap above it, 14.2 um to the
+PLL's west pins. They are never joined to ``VDD`` or ``VSS``, inside the block or outside it,
+and the chip must bring a separate, clean feed to each pin. The limit is 2% on ``VDDA``. The
+drop from pin to PLL is 1.40% (9.8 mV) on ``VDDA`` and 1.40% on ``VSSA`` (top-21), for the
+PLL's stated 8 mW, so any drop of the chip's feed up to the pins must stay within the
+remaining 0.60%.
+
+.. list-table:: Power at TT on the testbench's workload run, functional mode
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - part
+     - power
+     - basis
+   * - four port groups
+     - 101.8 mW
+     - 25.46 mW each, from their own run (pg-07)
+   * - 16 register files
+     - not measured for top-21
+     - their Liberty, and 2 mW each as assumed for IR
+   * - PLL, on ``VDDA``
+     - 8.0 mW
+     - as stated by the analog team
+   * - top's own cells and clock tree
+     - not measured for top-21
+     - the rest of the total
+   * - plane
+     - not measured for top-21
+     - sign-off power check
+
+Keep-out and routing over the block
+===================================
+
+The block uses M1 to M7 for signals and M8 and M9 for its supplies, and its LEF obstructs M1
+to M9 over the block. The chip may route nothing over the block and reaches it only through
+its edge pins and from the bump layer onto the M9 straps.
+
+The PLL's keep-out is inside the block and needs nothing from the chip. A 10 um halo around
+the PLL holds no cells, and no signal wire passes over the PLL or its halo on M1 to M7 except
+the PLL's own nets, which cross the east strip of the halo to its pins. In top-21 the
+nearest cell is 10.02 um from the PLL, and no other net has a shape over it. The GDS holds
+the PLL as an empty cell named ``louvar_pll``, which the analog team's layout replaces.
+
+Scan and test
+=============
+
+With ``test_mode`` high every clock of the block, ``link_clk`` and ``axi_clk`` included, is
+``test_clk``, the PLL is held in reset with its controls unchanged, and ``rst_n`` alone resets
+every domain. ``test_mode`` is static and must be low in functional operation. The chains
+shift with ``test_mode`` and ``scan_en`` high, at up to 100 MHz on ``test_clk``. In ``shift``
+every data port has 30% of the 10 ns period outside the block (3,000 ps), counted from the
+mean arrival of ``test_clk`` at our registers.
+
+Chain k enters on ``scan_in[k]``, passes through chain k of ``u_pg0``, ``u_pg1``, ``u_pg2`` and
+``u_pg3`` in turn and then through a share of the top's flops, and leaves on ``scan_out[k]``.
+The scan flops have an inverting output only, so every stage inverts the shifted data and
+the chain order must be taken from the netlist. The reset and lock synchronizers, the PLL
+sequencer's flops, ``PLL_CFG`` and the relock toggle are not on the chains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - value
+     - run
+   * - flops of a chain in each port group
+     - 574 or 575
+     - pg-07
+   * - flops of a chain in the top
+     - 591 or 592
+     - top-21
+   * - flops of a whole chain
+     - 2,887 to 2,892
+     - top-21
+
+The scan shift simulation of top-21 shifts a pattern through all eight chains of the routed
+netlists, before and after a capture, and every chain delivers it.
 
 What is estimated
 =================
 
-The memory macros have typical timing views only and carry a 10% derate, and
-the PLL's LEF, Liberty and model are our own, written from the analog team's
-figures. All timing figures at these macros, including the insertion delay to
-the macro clock pins, are therefore estimates. The IR figures rest on the
-assumed macro powers in the plan's Power section. The sign-off state and the
-measured keep-out, ``VDDA`` isolation and insertion delay are in the README.
+The SRAMs (``fakeram_256x128``) and the register files (``fakeregfile_128x64``) have timing
+views at the typical corner only, and the PLL's LEF, Liberty and model are ours, written from
+the analog team's figures. Timing at these macros is signed off with a 10% derate on their
+delays. The following figures rest on these views and are estimates:
+
+* the timing of every path that starts or ends at a memory or at the PLL, and the flat
+  setup and hold of both levels that include them
+* the clock arrival at the 32 memory clock pins, and with it the insertion delay range and
+  skew given under Clocks and port timing
+* the power of the memories and the PLL, which is the power stated in the specification
+  or in the views, and with it the plane's power and every static drop above
+
+Hand-off
+========
+
+``make handoff`` builds the hand-off set from a clean checkout into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - view
+     - contents
+   * - GDS
+     - the plane with the four port groups merged in, and the port group on its own. The
+       memories and the PLL are empty cells of their own names.
+   * - LEF
+     - outline, pins on their edges and layers, supply pins and obstructions of
+       ``louvar_sch``, and of ``louvar_pg``
+   * - Liberty
+     - timing models of ``louvar_sch`` and ``louvar_pg`` at SS, TT and FF, each corner
+       written in a session of its own
+   * - netlists
+     - the final Verilog netlists of both levels, after the top's ECO stage, and a
+       black-box stub of ``louvar_sch`` with its ports only
+   * - SPEF
+     - parasitics of each level, extracted with the kit's rules as sign-off extracts them.
+       The kit has one set of rules, so one file serves SS, TT and FF.
+   * - SDC
+     - constraints of each level for ``func`` and ``shift``, written by the timer from the
+       final layout with every value resolved, so that they need only standard SDC commands
+   * - PLL
+     - stub, simulation model, LEF and Liberty at SS, TT and FF
+   * - manifest
+     - every file of the set with the stage, run and commit that made it
+
+To read the set back in a timer, read the kit's cell views, the memory and PLL views, the
+netlist of ``louvar_pg`` and then that of ``louvar_sch``, and link ``louvar_sch``, so that
+``u_pg0`` to ``u_pg3`` resolve to the port group's netlist. Then read the plane's SPEF at the
+top and the port group's SPEF once for each copy (``read_spef -path u_pg0`` and so on), and
+the stand-alone SDC of one mode. The SDC already sets propagated clocks.
+
+``make handoff-check`` does this for ``func`` and ``shift`` at SS and FF, in a fresh timer
+session for each, and compares the worst setup slack at SS and the worst hold slack at SS and
+FF with the flat timing check of the layouts. The hand-off netlists and constraints are read
+twice. With the layouts' own parasitics they must come within 5 ps of the flat check, which
+leaves room for the one reference register that a stand-alone SDC holds for the port budgets
+of each mode. With the hand-off SPEF they must come within 40 ps, because sign-off's
+extraction reads about 9% less capacitance than the router's. The check also fails on a
+missing clock, an unclocked register, or an unconstrained endpoint that the project's own
+constraints do not leave unconstrained in the flat check as well. ``make handoff-check-fault``
+shows that constraints without ``clk_axi`` fail it.
+
+Note that OpenROAD, in which the read-back runs, leaves the nets that cross the port group
+boundary without parasitics when each level's SPEF is read with ``read_spef -path``. The
+read-back reports how many drivers are left unannotated. The router's flat timing joins the
+two levels' parts of each such net, and the clock arrivals under Clocks and port timing come
+from it. A timer that reads the set in the same way reads the clock at the port groups'
+registers early.

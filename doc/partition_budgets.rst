@@ -66,15 +66,15 @@ sink, 595 ps in all. The flat clock check (``check-clocks``) fails a layout in w
 or any partition's tree takes more than its share, and it measures the whole path against
 595 ps, 714 ps and 100 ps as well.
 
-=====================================  ==========  ===================
-Part of the path (SS, run top-21)   Share (ps)  Measured (ps)
-=====================================  ==========  ===================
-PLL output to the ``clk`` pins         345         312.2 to 325.5
-``clk`` pin to the partition's sinks   250         138.1 to 185.5
-PLL output to any sink, ``clk_core``   595         451.4 to 511.0
-PLL output to any sink, ``clk_axi``    714         476.6 to 481.3
-Skew over both clocks and levels       100         59.6
-=====================================  ==========  ===================
+====================================  ==========  ==============
+Part of the path (SS, run top-21)     Share (ps)  Measured (ps)
+====================================  ==========  ==============
+PLL output to the ``clk`` pins        345         312.2 to 325.5
+``clk`` pin to the partition's sinks  250         138.1 to 185.5
+PLL output to any sink, ``clk_core``  595         451.4 to 511.0
+PLL output to any sink, ``clk_axi``   714         476.6 to 481.3
+Skew over both clocks and levels      100         59.6
+====================================  ==========  ==============
 
 The top's own registers are balanced to the partitions' registers rather than to the pins, so
 that a port path sees about the same clock at both ends. For example, the registers behind the

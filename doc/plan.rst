@@ -24,7 +24,8 @@ hardened partition placed four times (``u_pg0`` to ``u_pg3``), and each copy
 serves four neighbouring ports (``u_pgG`` has ports 4G to 4G+3). The top
 ``louvar_sch`` holds the scheduler, the crossbar, the 16 egress units, the
 AXI4-Lite registers, the clock and reset control and the PLL (``u_pll``). The
-ports and registers are specified in the "Louvar-SCH interface", and the notes for chip integration are in "Louvar-SCH integration".
+ports and registers are specified in the "Louvar-SCH interface", and the notes
+for chip integration are in "Louvar-SCH integration".
 
 Data flow
 =========
@@ -63,50 +64,34 @@ is on ``in_data`` in cycle 0, is captured at edge 0. The worst case is a cell
 whose request reaches the top just after a sample and then waits almost a whole
 epoch.
 
-.. list-table:: Latency without contention, worst epoch phase
-   :header-rows: 1
-   :widths: 70 15
+.. table:: Latency without contention, worst epoch phase
 
-   * - step
-     - edge
-   * - last word in the ingress input register
-     - 0
-   * - slot joins its VOQ, request register at the port group's edge
-     - 1
-   * - request register at the top
-     - 2
-   * - next sample (any edge from 3 to 18)
-     - 18
-   * - wavefront at phases 1 to 3, grant register at phase 4
-     - 22
-   * - grant in the port group's input register
-     - 23
-   * - head lookup and SRAM read at 24, read data at 25, port group output register
-     - 26
-   * - crossbar input register
-     - 27
-   * - crossbar select register (sample + 10)
-     - 28
-   * - crossbar output register beside the egress FIFO
-     - 29
-   * - egress low-word register
-     - 30
-   * - FIFO write of row 0
-     - 31
-   * - FIFO read of row 0, cell started against a credit
-     - 32
-   * - egress output register holds word 0
-     - 33
+   ============================================================================  ====
+   step                                                                          edge
+   ============================================================================  ====
+   last word in the ingress input register                                       0
+   slot joins its VOQ, request register at the port group's edge                 1
+   request register at the top                                                   2
+   next sample (any edge from 3 to 18)                                           18
+   wavefront at phases 1 to 3, grant register at phase 4                         22
+   grant in the port group's input register                                      23
+   head lookup and SRAM read at 24, read data at 25, port group output register  26
+   crossbar input register                                                       27
+   crossbar select register (sample + 10)                                        28
+   crossbar output register beside the egress FIFO                               29
+   egress low-word register                                                      30
+   FIFO write of row 0                                                           31
+   FIFO read of row 0, cell started against a credit                             32
+   egress output register holds word 0                                           33
+   ============================================================================  ====
 
 Word 0 is on ``eg_data`` in cycle 34, which makes the worst-case latency 34
-cycles against the limit of 38. The crossbar has three register stages rather
-than the two first planned, because the first routed top missed setup by 147 ps
-on the single stage across up to 500 um of crossbar. The egress saves the
-cycle back, because it sends the odd word straight from the register file's
-output, which holds between reads. Four cycles remain spare. If placement needs
-more, a bypass of the register file while its FIFO is empty saves three
-cycles. The testbench's latency run measures 34 cycles over every input,
-output and epoch phase.
+cycles against the limit of 38. The crossbar takes three register stages (see
+Crossbar), and the egress saves a cycle because it sends the odd word straight
+from the register file's output, which holds between reads. Four cycles remain
+spare. If a later change needs more, a bypass of the register file while its
+FIFO is empty saves three cycles. The testbench's latency run measures 34
+cycles over every input, output and epoch phase.
 
 The grant loop must close inside one epoch, so that a VOQ granted in one epoch
 does not ask again in the next with a request that was already served. From the
@@ -209,9 +194,13 @@ Crossbar
 The crossbar carries 32 bits per port. Each port's word stream is registered at
 the top's edge above its port group, goes through a 16:1 select per output into
 a select register, and is registered once more beside that output's egress
-FIFO. Placement puts the select register where the inputs of its output
-converge, so neither wire segment is longer than about 300 um of the up to
-500 um east-west span.
+FIFO. The select register lets placement put the select where the inputs of
+its output converge, so that no wire segment crosses the whole band. A repeated
+M6 wire at SS costs about 0.7 ps per um, so a single stage over up to 500 um
+(about 350 ps) and a 16:1 select (about 150 ps) looked as if they would fit the
+1,141 ps left after uncertainty. They did not: with two stages the first routed
+top missed setup by 147 ps on those paths (run top-05), and the select register
+went in on every path alike (review row L1).
 
 All paths from a port group's departure register to an egress FIFO have the
 same number of register stages. Each output's select switches when word 0 of
@@ -298,22 +287,17 @@ scanned. Apart from the synchronizers, the sequencer's PLL-driving flops,
 ``PLL_CFG`` and the relock toggle, all other flops have a synchronous reset or
 none, because ASAP7 has no scan flop with an asynchronous reset.
 
-.. list-table:: Reset sources
-   :header-rows: 1
-   :widths: 25 75
+.. table:: Reset sources
 
-   * - domain
-     - asserted by
-   * - core (``clk_core``)
-     - ``rst_n`` low, ``pll_ready`` low, ``CTRL.SOFT_RESET`` = 1
-   * - AXI (``clk_axi``)
-     - ``rst_n`` low, ``pll_ready`` low, ``rst_axi_n`` low
-   * - divider flop
-     - ``rst_n`` low, ``pll_ready`` low
-   * - reference (sequencer)
-     - ``rst_n`` low
-   * - ``PLL_CFG`` and the relock toggle
-     - ``rst_n`` low, asynchronously
+   =================================  =========================================================
+   domain                             asserted by
+   =================================  =========================================================
+   core (``clk_core``)                ``rst_n`` low, ``pll_ready`` low, ``CTRL.SOFT_RESET`` = 1
+   AXI (``clk_axi``)                  ``rst_n`` low, ``pll_ready`` low, ``rst_axi_n`` low
+   divider flop                       ``rst_n`` low, ``pll_ready`` low
+   reference (sequencer)              ``rst_n`` low
+   ``PLL_CFG`` and the relock toggle  ``rst_n`` low, asynchronously
+   =================================  =========================================================
 
 The divider has a synchronizer of its own and does not take the soft reset. If
 it did, setting ``CTRL.SOFT_RESET`` would stop ``clk_axi`` before the write
@@ -410,125 +394,242 @@ The timing modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
 ``shift`` (``test_mode`` = 1, ``scan_en`` = 1). In test mode ``test_clk``
 replaces ``clk_core``, ``clk_axi`` and ``clk_ref`` at their muxes.
 
-The plane has eight scan chains, which enter and leave on the west edge. Chain
-k passes through chain k of ``u_pg0`` to ``u_pg3`` in turn and then through a
-share of the top's flops, and the chains are balanced within 10%. The scan
-ports are in the RTL of both levels with ``scan_out`` tied to 0, and the layout
-replaces the flops and stitches the chains by location. The synchronizer flops,
-the sequencer's PLL-driving flops, ``PLL_CFG`` and the relock toggle stay off
-the chains, and no chain ends on a synchronizer's first stage.
-
 Two rules keep test mode sound. In test mode the PLL is held in reset with its
 controls unchanged, and shifting does not toggle its pins. In test mode, too,
-the reset of each domain is ``rst_n`` alone, taken past the synchronizers, with
-``pll_ready``, ``CTRL.SOFT_RESET`` and ``rst_axi_n`` ignored. Scan capture then
-sees the logic rather than reset values.
+the reset of each domain is ``rst_n`` alone, with ``pll_ready``,
+``CTRL.SOFT_RESET`` and ``rst_axi_n`` ignored, so scan capture sees the logic
+rather than reset values. The test-mode reset ``test_mode AND NOT rst_n`` is
+formed once, in a gate that synthesis keeps, and ORed into each domain's
+clocked reset. With ``test_mode`` held low that gate blocks ``rst_n``, which
+then reaches no functional reset except through the synchronizers.
+
+The plane has eight scan chains, which enter and leave on the west edge. The
+scan ports are in the RTL of both levels with ``scan_out`` tied to 0, and the
+layout replaces the flops and stitches the chains by location. Chain k runs
+from ``scan_in[k]`` through chain k of ``u_pg0``, ``u_pg1``, ``u_pg2`` and
+``u_pg3`` in turn, leaves ``u_pg3`` and takes the k-th band, north to south, of
+the top's ``clk_core`` scan flops and then of its ``clk_axi`` ones, each band
+from east to west, so that a chain crosses between the two related clocks once.
+The scan flop (SDFH) has only an inverting output, so every stage inverts the
+shifted data. The synchronizer flops, the divider, the sequencer's flops,
+``PLL_CFG`` and the relock toggle stay off the chains, and no chain ends on a
+synchronizer's first stage.
+
+A whole chain holds 2,887 to 2,892 flops (top-21), well inside the 10% of
+balance that we aimed for. The figures of each part are in "Louvar-SCH
+integration", section Scan and test.
 
 Floorplan
 =========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 25 45
+.. table:: Floorplan of run top-21, sizes and places in um
 
-   * - region
-     - size
-     - contents
-   * - die
-     - 576 x 230 um
-     - long side east-west, fixed at RTL freeze (132,480 um2)
-   * - west column
-     - 80 x 230 um
-     - PLL and its halo, registers, sequencer, clock root, west pins
-   * - port groups
-     - four of 115 x 146.88 um
-     - a row along the south edge, channels of 12 um at most
-   * - top band
-     - 496 x 77 um
-     - crossbar, scheduler at the centre, register files on the north edge
+   =================  ========================================  ==========================================================
+   region             size and place                            contents
+   =================  ========================================  ==========================================================
+   die                576 x 230                                 fixed at RTL freeze (132,480 um2)
+   west column        80 wide, full height                      PLL and its keep-out, registers, sequencer, clock root
+   port buffer strip  12 rows along the south edge              buffers of the ingress pins
+   port groups        115 x 146.88 at y = 6.528                 a row on the buffer strip, channels of 11.144
+   top band           74.2 high, above the port groups          crossbar, scheduler, 16 register files on the north edge
+   PLL                50 x 40 at (10.176, 170.496)              10 um halo, reaching to 0.176 um of the west edge
+   =================  ========================================  ==========================================================
 
-The die is 80 + 4 x 115 + 3 x 12 = 576 um wide. Its height is the port groups'
-160 um and the top band's 65 um with a 5 um channel between them, 230 um in
-all, which gives the required 2.5:1. The port groups were built 146.88 um tall (see the
-sizes below), which leaves the top band 77 um above them. Each port group stands below the egress
-ports of the same numbers, and a port's ingress and egress pins are roughly in
-one column.
+Port group ``u_pgG`` stands at x = 80.256 + 126.144 G, for G = 0 to 3.
 
-The PLL is placed within 20 um of the west edge, at the height of the top band
-where the clock trunk starts. A placement blockage keeps cells 10 um away from
-it on all sides, and only the PLL's nets cross that halo to reach its east
-pins. The AXI, clock, reset and test pins stand on the west edge north and
-south of the PLL, with ``VDDA`` and ``VSSA`` beside it.
+Width and height
+----------------
 
-Inside a port group the four SRAMs stand in the middle in two pairs. In each
+The width is set by the row of port groups: the 80 um west column, four port
+groups of 115 um and three channels of at most 12 um make 80 + 4 x 115 + 3 x 12
+= 576 um. The floorplan script places the port groups from the east end of the
+core and divides what is left into equal channels on the 0.192 um macro grid,
+which gives 11.144 um. The height follows from the required 2.5:1, which is
+576 / 2.5 = 230.4 um, taken down to 230 um.
+
+The port group's width of 115 um is fixed by that row, and its height is
+derived from its synthesized area. Its floorplan script takes the standard-cell area
+(2,773 um2 in pg-07), adds 15% for scan, clock tree, buffers and taps, adds the
+four SRAMs (5,618 um2) and divides by the 54% utilization, which asks for
+16,309 um2 of core. On a core 112.81 um wide that is 536 rows of 0.27 um, or
+144.72 um, and with the 1.08 um margins the port group is 146.88 um tall. It
+placed at 54.6% and finished at 56.3% (pg-07), since the routed cells grew by
+27% rather than 15%. The outline was fixed there at RTL freeze.
+
+The port groups stand on the 12 rows of the port buffer strip, so the top band
+above them is 74.2 um high. The register files (8.36 x 33.6 um) take its top
+33.6 um, which leaves about 40 um between the port groups and the register files
+for the crossbar, the scheduler and the egress logic.
+
+Placement of the blocks
+-----------------------
+
+Each port group stands below the egress ports of the same numbers, so a port's
+ingress and egress pins lie in one column. The register file of each output
+stands at the east end of its own port's column with its pins facing west to
+its egress logic.
+
+The PLL stands with its halo at the west edge, which keeps its supply straps
+short, and at mid-height of the top band, where the clock trunk starts. The
+rows inside the halo are cut, a placement blockage covers it, and routing
+obstructions on M1 to M7 cover its west, north and south strips. Its east
+strip, which the PLL's pins face, is closed to the vertical layers (M1, M3, M5
+and M7), so that a wire can cross it only on a horizontal layer to end on a PLL
+pin, because the PLL's own view obstructs M1 to M7. The west pins start 4 um
+south of the keep-out: clocks, resets and test first, then the scan ports and
+the AXI channels southward.
+
+Inside a port group the four SRAMs stand at mid-height in two pairs. In each
 pair the west SRAM is in R180 and the east one in MX, with their pin edges
-facing a logic column between them. In these orientations ``wd_in`` lies on the
-south half of the pin edge, towards the ingress logic, and ``rd_out`` on the
-north half, towards the departure logic. The ingress pins are on the south edge
-and all other pins on the north edge, in port order.
+facing a logic column of 22.42 um between them, and the middle two stand
+1.08 um apart so that their M4 supply bars keep their spacing. In these
+orientations ``wd_in`` lies on the south half of the pin edge, towards the
+ingress logic, and ``rd_out`` on the north half, towards the departure logic.
+The ingress pins are on the south edge, each port's over its own quarter. On
+the north edge the scan inputs stand at the west end and the scan outputs at
+the east end, so that a chain hops a short way to the next copy. Clock, reset,
+``cfg_voq_limit`` and ``scan_en`` stand in the middle 14 um, where the clock
+comes down, and each port's request, grant, departure and drop pins are spread
+over the rest.
 
-In the top band each output's select sits under that output's register file,
-the scheduler sits at the centre, and the 16 register files stand along the
-north edge in port order. Signals use M1 to M6 inside the port groups and up to
-M7 at the top, and no top-level signal crosses a port group. M8 and M9 carry
-power.
+The crossbar's two register stages are held in rows while the top is placed.
+Each input register goes into the lowest 8 rows of the band, above the port
+group pin that feeds it, and each select register into 5 rows across its
+output's column, 35 um above the port groups. Left free, the placer lifted whole
+stages against the register files, which doubled the departure wire and
+crowded the top rows (run record "top-20 and top-21"). The stages are freed
+again before the repairs and the legal placement.
+
+Signals use M2 to M6 inside the port groups and M2 to M7 at the top. M8 and M9
+carry power. The routing stage stops with an error when global routing leaves
+any congested gcell, so detailed routing starts only from a global route
+without overflow.
 
 Clock tree
 ==========
 
-Insertion delay is measured from ``u_pll/clk_out`` to all flop and macro clock
-pins of both levels. We budget 290 ps from the PLL to the port groups' clock
-pins and 270 ps inside a port group, 560 ps in all against the limit of 595 ps
-for ``clk_core`` and 714 ps for ``clk_axi``. The divider and its mux may take
-the remaining 154 ps of the ``clk_axi`` budget. Skew over all sinks of both
-levels must stay within 100 ps.
+Insertion delay is measured from ``u_pll/clk_out`` to every flop and memory
+clock pin of both levels. The limits are 595 ps for ``clk_core`` and 714 ps for
+``clk_axi``, with 100 ps of skew over all sinks of both clocks and levels.
 
-Because M7 runs vertically in this kit, the trunk runs east along the top band
-on M6 with a non-default rule and LVT or SLVT buffers at both levels. An RVT
-trunk of 470 um would take about 330 ps at SS, more than its whole share. The
-egress row is fed from the middle of the trunk, and the top's sinks are
-balanced to the port groups' flops.
+At the top the tree is built on M4 to M7 with SLVT clock buffers and a
+non-default rule on the upper half of its levels, and its wires are estimated
+on M6, because an RVT trunk of 470 um would take about 330 ps at SS. The partitions' insertion delay
+comes from their timing views, and the tree balances the top's flops to the
+partitions' flops behind it rather than to their ``clk`` pins, so that a port
+path sees about the same clock at both ends.
 
-The registers on each interface's port paths (each port group's south and north
-edges, the egress row and the AXI registers) are held within 25 ps of their
-mean at SS and FF, which leaves room inside the sign-off port-skew bar. The
-divider flop generates a clock and is left out of the skew group, with that
-reason given where the skew script measures.
+``clk_axi`` is generated, not balanced. After the tree is built the divide-by-2
+flop is moved onto the root net behind the core clock mux, and the divider, its
+inverter and the ``clk_axi`` mux gate are given the tree's SLVT flavour, so that
+the two related clocks keep their order at SS and FF. Clock buffers are then
+added in series behind the ``clk_axi`` mux until ``clk_axi`` leads ``clk_core``
+by no more than 36 ps on placement estimates. The aim is a lead of 24 ps,
+because extraction later speeds the long ``clk_core`` trunk by about that much
+more (7 buffers and a lead of 33.5 ps in top-21). In shift the test clock
+enters that mux without the divider's delay, so the same number of buffers as
+that delay takes is put on the mux's test clock input (79.1 ps and 3 buffers in
+top-21).
+
+Inside a port group the ``clk`` pin, in the middle of the north edge, feeds two
+trunk buffers, one in the middle of each logic column, and a tree below each.
+The tree builder balances each trunk's tree on its own, so delay buffers are put
+ahead of the earlier trunk until the two trunks' mean arrivals at SS are within
+7 ps (none in pg-07, whose trunks came to 223.7 and 221.8 ps on placement
+estimates). The SRAM clock pins join the tree one level above the leaves, which
+clocks them a little early and eases hold at their inputs.
+
+The registers on each interface's port paths are held within 25 ps of their own
+mean at SS and FF, which leaves room inside the sign-off port-skew bar. In the
+port group the routing stage moves registers that are farther than 10 ps from
+their interface's mean to a nearby leaf clocked nearer it (20 registers in
+pg-07). The divider flop generates a clock and is left out of the skew group.
+
+Hold is repaired in the clock tree, routing and ECO stages with the kit's delay
+cells (``HB1xp67`` to ``HB4xp67``), which are kept out of every other repair,
+and only ends under a 10 ps margin are padded. With strong buffers alone the
+repair overshot the small hold need at the register file inputs many times
+over (run record "top-20 and top-21"). Top-21 has 4,982 hold buffers, 4,541 of
+them delay cells.
+
+.. table:: Clock arrival from ``u_pll/clk_out`` at SS, flat check of top-21
+
+   ===============================================================  ==============  ==========
+   sinks                                                            arrival (ps)    limit (ps)
+   ===============================================================  ==============  ==========
+   ``clk`` pins of ``u_pg0`` to ``u_pg3``                           312.2 to 325.5
+   port group flops and SRAMs (18,404 pins)                         451.4 to 511.0
+   top flops and register files on ``clk_core`` (4,596 pins)        490.7 to 504.1
+   all ``clk_core`` sinks                                           451.4 to 511.0  595
+   ``clk_axi`` sinks (175 pins)                                     476.6 to 481.3  714
+   skew over both clocks and levels                                 59.6            100
+   port registers, farthest from their interface's mean, SS and FF  17.6 and 11.1   25
+   ===============================================================  ==============  ==========
+
+The port group's own tree, measured in its own run, puts its registers 173.6 ps
+after its ``clk`` pin on average at SS (pg-07). The whole path leaves 84.0 ps of
+the ``clk_core`` limit. The earliest sink is an SRAM clock pin in ``u_pg1`` and
+the latest a VOQ count register in ``u_pg3``.
+
+Split between the levels
+------------------------
+
+The farthest ``clk`` pin, that of ``u_pg3``, lies about 520 um of trunk from the
+PLL, and the top's tree balances the other three pins to it, so the top's part is
+set by that run. The port group's part is set by its two trunks and the tree
+below them. We give the top 345 ps to each pin and the port group 250 ps from its
+pin to its last sink, which adds up to the 595 ps limit. The flat clock check
+holds each level to its share. The shares and their measured values are in the
+partition budgets document, section Clock split.
 
 Power
 =====
 
-Static IR drop is limited to 3% per core rail, which is 18.9 mV at 0.63 V. A
-partition's drop adds to the top's, and we share the limit as 0.5% (3.15 mV)
-inside a port group and 2.5% (15.75 mV) at the top. A port group is about 1.4
-W/mm2 and small, while the top carries the register-file row at about 7 W/mm2.
+The static drop limit is 3% of each core rail. A port group's drop adds to the
+top's, so we share it as 0.5% inside a port group and 2.5% at the top. The
+sign-off's static analysis uses the TT power of the testbench's workload run
+and the 0.7 V nominal supply, so the shares are 3.5 mV and 17.5 mV. A port
+group draws 25.46 mW on 16,891 um2 (about 1.5 W/mm2, pg-07) from a short grid
+of its own, while the top carries the register files along the north edge and
+brings all the current down from M9, so the top takes the larger share.
 
-.. list-table:: Macro power used for IR analysis
-   :header-rows: 1
+.. table:: Macro power used for power and IR analysis
 
-   * - macro
-     - each
-     - total
-   * - ``fakeram_256x128``
-     - 3 mW
-     - 48 mW
-   * - ``fakeregfile_128x64``
-     - 2 mW
-     - 32 mW
-   * - ``louvar_pll``
-     - 8 mW
-     - 8 mW
+   ======================  ====  =====
+   macro                   each  total
+   ======================  ====  =====
+   ``fakeram_256x128``     3 mW  48 mW
+   ``fakeregfile_128x64``  2 mW  32 mW
+   ``louvar_pll``          8 mW  8 mW
+   ======================  ====  =====
 
-The port groups have M1 and M2 rails and M5 and M6 straps, with their supply
-pins on M6. The top adds M7 links and an M8 and M9 mesh, fed at source points
-that model the package bumps along the straps under each bump pad. The logic's
-power comes from the activity of the testbench's workload run.
+The port group has M1 and M2 rails (0.018 um at a 0.54 um pitch) and M5 and M6
+straps at a 5.4 um pitch (0.12 um and 0.288 um wide), and its M6 straps are its
+supply pins. Over each SRAM the M5 straps join its M4 supply bars. The top has
+the same rails and M5 and M6 straps, M7 links (0.544 um at a 5.4 um pitch)
+that land on the port groups' M6 pins, and an M8 and M9 mesh (1.6 um at a
+10.8 um pitch). Its M9 straps are the block's supply pins. M5 straps over each
+register file join its M4 bars to the M6 straps. While the grid is built,
+routing blockages keep it off the PLL, its halo and the path of the PLL's
+supply to the west edge.
 
-``VDDA`` and ``VSSA`` run from their west-edge pins on separate M8 and M9
-straps to the PLL's west pins. They are never joined to the core grid, which
-stops short of the PLL. The PLL draws about 12.7 mA, and the ``VDDA`` path from
-its pin to the PLL must therefore stay below about 1 ohm to hold the limit of
-2% (12.6 mV). A script of ours checks that figure on the sign-off drop report.
+The grid is fed at points that model the package bumps: a 36 um bump grid over
+the block, ``VDD`` and ``VSS`` alternating like a chessboard, each bump with a
+16 um pad, and each M9 strap of the bump's net under the pad fed at three points
+6 um apart. That gives 236 points on ``VDD`` and 233 on ``VSS``. The grid stage
+writes them for the top's sign-off configuration and fails if the copy there
+differs.
+
+``VDDA`` and ``VSSA`` run from their west-edge pins to the PLL's west pins on
+2 um M8 straps, each with a 2 um M9 strap above it joined by a via array, which
+halves the drop of one strap. They are never joined to the core grid. The PLL
+draws about 11.4 mA (8 mW at 0.7 V), so the limit of 2% (14 mV) allows about
+1.2 ohm from pin to PLL.
+
+The measured drops are in "Louvar-SCH integration", section Power. The top's
+``VSS`` drop is highest at the east register file, and two changes brought it
+under its share: three feed points under each pad instead of one, and M7 links
+at a 5.4 um rather than a 10.8 um pitch (run record "top-15 to top-17").
 
 Timing
 ======
@@ -536,45 +637,26 @@ Timing
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
 derates, and with 10% on the macros that have typical views only. The
 uncertainty is 35 ps for setup, PLL jitter included, and 10 ps for hold. SLVT
-cells may be at most 35% of all cells.
+cells may be at most 35% of all cells. SLVT is kept for the clock trees, which
+puts the share at 1.04% (top-21).
 
 Port budgets count from the mean clock arrival at the registers. The table
 gives the outside delay that the link layers and the AXI master use, and what
 is left inside once that delay and the 35 ps of uncertainty are taken from the
 period.
 
-.. list-table:: Top port budgets
-   :header-rows: 1
-   :widths: 40 12 16 16
+.. table:: Top port budgets
 
-   * - ports
-     - clock
-     - outside
-     - left inside
-   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
-     - core
-     - 470 ps
-     - 671 ps
-   * - ``in_credit``, ``in_ready``
-     - core
-     - 470 ps
-     - 671 ps
-   * - ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data``, ``eg_ready``
-     - core
-     - 590 ps
-     - 551 ps
-   * - ``eg_credit``
-     - core
-     - 530 ps
-     - 611 ps
-   * - ``axi_*``
-     - AXI
-     - 1,000 ps
-     - 1,317 ps
-   * - scan ports in shift mode
-     - test
-     - 30% of the period
-     -
+   ===============================================================  =====  ==========  ===========
+   ports                                                            clock  outside     left inside
+   ===============================================================  =====  ==========  ===========
+   ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``                core   470 ps      671 ps
+   ``in_credit``, ``in_ready``                                      core   470 ps      671 ps
+   ``eg_valid``, ``eg_sop``, ``eg_eop``, ``eg_data``, ``eg_ready``  core   590 ps      551 ps
+   ``eg_credit``                                                    core   530 ps      611 ps
+   ``axi_*``                                                        AXI    1,000 ps    1,317 ps
+   every port in shift mode                                         test   30% period
+   ===============================================================  =====  ==========  ===========
 
 The asynchronous inputs (``rst_n``, ``rst_axi_n`` and the PLL's ``lock``) and
 the crossings from ``clk_ref`` keep a bounded delay, and each timing exception
@@ -582,77 +664,8 @@ carries its reason in the constraints. There are no blanket false paths.
 
 The known long paths are the crossbar's east-west wires, the wavefront's
 diagonal chain, the next-pointer reads of the queues and the grant's way back
-from the centre to the outer port groups. A repeated M6 wire at SS costs about
-0.7 ps per um. A crossbar wire of 500 um thus takes about 350 ps and the 16:1
-select about 150 ps, which leaves room in a 1,141 ps cycle without another
-stage.
-
-Partition budgets
-=================
-
-This is a first derivation, which the partition's constraints refine once the
-top's placement gives real wire lengths. The top's sinks are balanced to the
-port groups' flops, and a budget at a port group's pin is the top's part of the
-path. We take 0.7 ps per um for repeated top wires and about 60 ps for a top
-flop's clock to output, round the sum up to leave room for the top's repeaters
-and setup, and leave the rest of the 1,141 ps to the port group.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 8 34 12 12
-
-   * - port group ports
-     - dir
-     - other end
-     - wire
-     - outside
-   * - ``in_valid``, ``in_sop``, ``in_eop``, ``in_data``
-     - in
-     - die pins just south of the port group
-     - 10 um
-     - 490 ps
-   * - ``in_credit``, ``in_ready``
-     - out
-     - die pins just south of the port group
-     - 10 um
-     - 490 ps
-   * - ``gnt_valid``, ``gnt_port``
-     - in
-     - grant registers at the centre
-     - 300 um
-     - 300 ps
-   * - ``req_vector``
-     - out
-     - request registers at the centre
-     - 300 um
-     - 300 ps
-   * - ``dep_valid``, ``dep_data``
-     - out
-     - crossbar input registers above the port group
-     - 100 um
-     - 200 ps
-   * - ``evt_drop``
-     - out
-     - drop counters in the west column
-     - 500 um
-     - 400 ps
-   * - ``cfg_voq_limit``
-     - in
-     - ``VOQ_LIMIT`` register (``clk_axi``) in the west column
-     - 500 um
-     - 450 ps
-   * - ``rst``
-     - in
-     - last core reset flop in the west column
-     - 500 um
-     - 450 ps
-
-The ingress budgets add 20 ps of wire and buffer to the top's 470 ps. Port
-group inputs go into a flop first and outputs come from a flop, except ``clk``,
-``rst`` and ``scan_en``. Even the 450 ps inputs thus leave about 690 ps for the
-wire inside the port group. ``rst`` fans out through a buffer tree inside the
-port group in that time. In shift mode the scan ports take 30% of the test
-period, as at the top.
+from the centre to the outer port groups. How each port group path is shared
+between the levels is derived in "Partition budgets".
 
 Sizes and margins
 =================
@@ -661,66 +674,60 @@ Buffers
 -------
 
 A port buffers ``CELLS`` cells, planned 64 and accepted from 48 to 64, and the
-design is built with 48 (see Area and utilization). 64 cells of 64 bytes would be
-exactly 256 rows of 128 bits, one ``fakeram_256x128`` per port, and at 48 cells
-the same SRAM is used with 192 rows. The default VOQ limit is then 32. An egress FIFO holds 16
-cells, which is 128 rows of 64 bits in one ``fakeregfile_128x64``.
+design is built with 48 (see Area and utilization). 64 cells of 64 bytes would
+be exactly 256 rows of 128 bits, one ``fakeram_256x128`` per port, and at 48
+cells the same SRAM is used with 192 rows. The default VOQ limit is then 32. An
+egress FIFO holds 16 cells, which is 128 rows of 64 bits in one
+``fakeregfile_128x64``.
 
 Area and utilization
 --------------------
 
-.. list-table:: Cell estimates, as placed
-   :header-rows: 1
-
-   * - level
-     - cells
-     - macros
-   * - ``louvar_pg``, each
-     - 25,000
-     - 4 SRAMs
-   * - ``louvar_sch`` alone
-     - 18,000
-     - 16 register files, PLL
-   * - plane
-     - 118,000
-     - 32 and the PLL
-
 A port holds about 1,500 flops (next pointers 384, heads and tails 192, counts
 112, free list, row assembly and buffer about 350, departure about 300 and the
-rest in control). With their muxes and counters that makes about 6,000 cells a
-port, or 25,000 for a port group. The top's cells are mostly the crossbar
-(1,024 flops and 512 16:1 selects), the egress units and the scheduler's 256
-request bits.
+rest in control), which with their muxes and counters made about 6,000 cells a
+port in the estimate, or 25,000 for a port group. The top's cells are mostly the
+crossbar (three stages of 512 bits, with 512 16:1 selects), the egress units and
+the scheduler's 256 request bits.
 
-The counts are as placed and include hold buffers at about 4,500 macro inputs,
-the clock trees and scan, and synthesis will report fewer. We count cells at
-the first synthesis and again at the first placement of both levels, and
-``CELLS`` is then set to bring the placed total nearest 118,000. At 64 the first
-placement gave 24,309 cells in a partition and 32,162 at the top, 129,398 in
-all. Synthesis of the partition at 48 took 2,780 cells off each copy, so
-``CELLS`` is 48, and the first placement then gave 21,434 and 33,249 cells,
-118,985 in all. The final layouts hold 24,827 and 43,515 cells (142,823), the
-rest being clock trees and hold buffers, most of them at the 32 memories' inputs.
-The run record "Cell count and CELLS" gives the counts.
+The specification counts cells as placed, with hold buffers, clock trees and
+scan, so we counted them at the first placement of both levels and set
+``CELLS`` to bring that total nearest 118,000. At 64 the total was 129,398 (run
+record "Cell count and CELLS"), and at 48 it is 119,768 in pg-07 and top-21.
+
+.. table:: Cells
+
+   ====================  ========  ===============  ===============
+   level                 estimate  first placement  final
+   ====================  ========  ===============  ===============
+   ``louvar_pg``, each   25,000    21,552 (pg-07)   24,673 (pg-07)
+   ``louvar_sch`` alone  18,000    33,560 (top-21)  41,664 (top-21)
+   plane                 118,000   119,768          140,356
+   ====================  ========  ===============  ===============
+
+The difference from the first placement is clock trees, hold buffers (most of
+them at the inputs of the 32 memories, whose views ask for about 50 ps of hold)
+and the top's repeaters. The top routes with 371.7 mm of wire (top-21), once the
+crossbar stages are held in rows as described under Placement of the blocks
+(run record "top-20 and top-21").
 
 One SRAM is 16.72 x 84.0 um (1,404 um2), and the four of a port group take
-5,618 um2. At an average of about 0.17 um2 a placed cell (a quarter of them
-scan flops of 0.36 um2), 25,000 cells take about 4,250 um2. At 54% utilization
-the port group needs 18,270 um2, and 115 x 160 um gives 18,400 um2 (53.6%). The
-cells came out smaller than this estimate, and the port group was built at 115 x 146.88 um
-(16,891 um2), where the first placement filled 54.6% of its core. The outline was fixed there
-at RTL freeze: the die is 576 x 230 um (132,480 um2) and each port group 115 x 146.88 um. The
-top's 18,000 cells and the register files (16 x 281 um2) fill about 16% of the
-west column and top band, which are set by the port groups and the routing of
-the 1,024 crossbar bits.
+5,618 um2. The port group's height is derived from them under Floorplan. At the
+top the macros (four port groups, 16 register files of 281 um2 and the PLL) take
+74,059 um2 of the 128,877 um2 core, and the top's own cells, taps included,
+take 5,588 um2, about 10% of the rest (top-21). The west column and the top band are set by
+the port groups and by the routing of the crossbar's 1,024 bits, not by the
+top's cells.
 
 Pins
 ----
 
-The south and north edges carry 592 signal pins each, over the 460 um of the
-four port groups, a pitch of 0.78 um. The west edge carries 130 signal pins and
-the PLL supply on about 170 um beside the PLL and its halo. A port group has
-148 pins on its south edge and 246 on its north edge.
+The south and north edges carry 592 signal pins each, 37 a port, and each port's
+pins take 26 um of its column at a pitch of 0.72 to 0.768 um. The west edge
+carries 130 signal pins at 0.96 um over 124 um south of the PLL keep-out, and
+the PLL supply pins beside the PLL. A port group has 148 pins on its south edge
+and 246 on its north edge. The pins of the plane are listed in "Louvar-SCH
+integration", section Pins.
 
 Throughput and fairness
 -----------------------
@@ -735,51 +742,41 @@ downstream credits. ``make model`` runs its checks, and
    :header-rows: 1
 
    * - traffic
-     - plane throughput
+     - plane throughput, model
+     - testbench
    * - input i sends its k-th cell to output (i + k) mod 16
      - 435.20 Gb/s (100%)
+     - 435.37 Gb/s
    * - uniform random outputs at full load
      - 421.09 Gb/s (96.8%)
+     - 410.43 Gb/s (94.3%)
+
+The testbench's figures come from the bench runs ``test=workload`` and
+``test=uniform`` recorded with the sign-off of top-21. The model counts whole
+epochs and assumes ideal link layers, and the bench measures over a window of
+real traffic.
 
 With all 16 inputs sending to output 0 and output 0 drained at a fixed fraction
 of line rate, the model counts grants per input over 8,192 epochs. Without the
 LFSR offset, inputs starve as described under Priority rotation.
 
-.. list-table:: Grants per input, all inputs to output 0
-   :header-rows: 1
+.. table:: Grants per input, all inputs to output 0
 
-   * - drain
-     - fair share
-     - least, with offset
-     - most, with offset
-     - starved without offset
-   * - 1/2
-     - 256
-     - 245
-     - 267
-     - 8
-   * - 1/4
-     - 128
-     - 119
-     - 141
-     - 12
-   * - 1/8
-     - 64
-     - 55
-     - 71
-     - 14
-   * - 1/16
-     - 32
-     - 23
-     - 43
-     - 15
+   =====  ==========  ==================  =================  ======================
+   drain  fair share  least, with offset  most, with offset  starved without offset
+   =====  ==========  ==================  =================  ======================
+   1/2    256         245                 267                8
+   1/4    128         119                 141                12
+   1/8    64          55                  71                 14
+   1/16   32          23                  43                 15
+   =====  ==========  ==================  =================  ======================
 
 Estimates
 =========
 
-The following figures are estimates until placement and sign-off replace them:
-the cell counts and areas, the wire delays in the partition budgets, the IR
-split, and the timing figures at the macros, whose views are typical only. The
-model's throughput assumes ideal link layers and counts whole epochs. The
-testbench's measured figures are the ones that count. Results of each run are
-in ``runs/`` and the README.
+The SRAMs and register files have typical timing views only, and the PLL's
+views are our own. Timing at these macros, the insertion delay to their clock
+pins, and the power and static drop that rest on their stated powers are
+estimates. The wire delays used in "Partition budgets" are estimates, which the
+flat timing of both levels replaces. Results of each run are in ``runs/`` and the
+README.
