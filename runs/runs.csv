@@ -100,3 +100,7 @@ top-21,louvar_sch,clock tree,30.6,0,10.1,,,5052,37827,3977 hold buffers with the
 top-21,louvar_sch,routing,18.2,0,10.3,0,0,5197,41552,no global-route overflow
 top-21,louvar_sch,eco,92.3,0,7.8,,0,5204,41664,routed repair on extracted wires
 top-21,louvar_sch,finish,158.9,0,11.0,,0,5204,41664,extracted; 4982 hold buffers in all
+pg-07,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,"SIGNOFF FAIL in its own run: gatesim (bench check at power-up, since corrected) and record"
+top-21,louvar_sch,sign-off,197.0,0,10.2,0,0,5250,42700,"SIGNOFF FAIL in its own run: gatesim, levels (partition run in another folder) and record"
+release-1.0,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,SIGNOFF PASS: 27 checks; layout of pg-07 rebuilt from a fresh clone; IR 0.24%; 25.46 mW
+release-1.0,louvar_sch,sign-off,197.0,0,10.2,0,0,5250,42700,SIGNOFF FAIL: gatesim from 2 of 4 power-up starts (SOFT_RESET); 27 passed; layout of top-21; IR VDD 1.52% VSS 2.37%; 211.2 mW
