@@ -278,22 +278,22 @@ the testbench's workload run and the 0.7 V nominal supply, so 3% is 21 mV.
      - pg-07
    * - top
      - 2.5%
-     - 1.51% (10.5 mV)
-     - 2.35% (16.5 mV)
-     - top-21
+     - 1.52% (10.6 mV)
+     - 2.37% (16.6 mV)
+     - release 1.0 (top-21)
    * - both levels
      - 3.0%
-     - 1.74%
-     - 2.58%
-     - pg-07, top-21
+     - 1.76%
+     - 2.60%
+     - pg-07, release 1.0
    * - left for the chip
      - none
-     - 1.26%
-     - 0.42%
-     - pg-07, top-21
+     - 1.24%
+     - 0.40%
+     - pg-07, release 1.0
 
-The shares leave the chip no part of the 3%, while the drops as built leave 1.26% on ``VDD``
-and 0.42% on ``VSS`` for the bumps, package and anything above the M9 straps. The sum of the
+The shares leave the chip no part of the 3%, while the drops as built leave 1.24% on ``VDD``
+and 0.40% on ``VSS`` for the bumps, package and anything above the M9 straps. The sum of the
 two levels is a bound, since their worst points need not be at the same place.
 
 ``VDDA`` and ``VSSA`` are the PLL's own supply at core voltage. Each enters on its M8 pin on
@@ -304,7 +304,7 @@ drop from pin to PLL is 1.40% (9.8 mV) on ``VDDA`` and 1.40% on ``VSSA`` (top-21
 PLL's stated 8 mW, so any drop of the chip's feed up to the pins must stay within the
 remaining 0.60%.
 
-.. list-table:: Power at TT on the testbench's workload run, functional mode
+.. list-table:: Power at TT on the testbench's workload run, functional mode (release 1.0, layouts of pg-07 and top-21)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -315,16 +315,16 @@ remaining 0.60%.
      - 101.8 mW
      - 25.46 mW each, from their own run (pg-07)
    * - 16 register files
-     - not measured for top-21
+     - 88.4 mW
      - their Liberty, and 2 mW each as assumed for IR
    * - PLL, on ``VDDA``
      - 8.0 mW
      - as stated by the analog team
    * - top's own cells and clock tree
-     - not measured for top-21
+     - 12.9 mW
      - the rest of the total
    * - plane
-     - not measured for top-21
+     - 211.2 mW
      - sign-off power check
 
 Keep-out and routing over the block
