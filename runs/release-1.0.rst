@@ -26,24 +26,24 @@ Stages
 Times are wall-clock times of the release run (UTC), taken from the files each stage wrote.
 The machine ran other jobs at the same time, so the times are longer than on an idle machine.
 
-=========================================  ========  ========  =======
-Stage                                      Start     End       Minutes
-=========================================  ========  ========  =======
-louvar_pg synthesis to GDS                 03:53:32  03:57:09  3.6
-louvar_sch synthesis                       03:57:09  03:57:49  0.7
-louvar_sch floorplan, grid, scan           03:57:49  03:57:59  0.2
-louvar_sch placement                       03:57:59  03:59:30  1.5
-louvar_sch clock tree                      03:59:30  04:00:24  0.9
-louvar_sch routing                         04:00:24  04:01:13  0.8
-louvar_sch ECO                             04:01:13  04:01:45  0.5
-louvar_sch finish and GDS                  04:01:45  04:02:19  0.6
-louvar_pg views, then sign-off             04:02:20  04:30:03  27.7
-louvar_sch sign-off                        04:30:03  06:23:16  113.2
-own checks                                 06:24:36  06:59:22  34.8
-hand-off views (make handoff)              04:45:07  05:10:00  24.9
-hand-off read-back (make handoff-check)    05:16:44  05:54:38  37.9
-read-back fault (make handoff-check-fault) 06:03:51  06:07:10  3.3
-=========================================  ========  ========  =======
+==========================================  ========  ========  =======
+Stage                                       Start     End       Minutes
+==========================================  ========  ========  =======
+louvar_pg synthesis to GDS                  03:53:32  03:57:09  3.6
+louvar_sch synthesis                        03:57:09  03:57:49  0.7
+louvar_sch floorplan, grid, scan            03:57:49  03:57:59  0.2
+louvar_sch placement                        03:57:59  03:59:30  1.5
+louvar_sch clock tree                       03:59:30  04:00:24  0.9
+louvar_sch routing                          04:00:24  04:01:13  0.8
+louvar_sch ECO                              04:01:13  04:01:45  0.5
+louvar_sch finish and GDS                   04:01:45  04:02:19  0.6
+louvar_pg views, then sign-off              04:02:20  04:30:03  27.7
+louvar_sch sign-off                         04:30:03  06:23:16  113.2
+own checks                                  06:24:36  06:59:22  34.8
+hand-off views (make handoff)               04:45:07  05:10:00  24.9
+hand-off read-back (make handoff-check)     05:16:44  05:54:38  37.9
+read-back fault (make handoff-check-fault)  06:03:51  06:07:10  3.3
+==========================================  ========  ========  =======
 
 ``make handoff``, ``make handoff-check`` and ``make handoff-check-fault`` were started beside
 the top's sign-off, once the layouts were final, to save time; they read only the finished
