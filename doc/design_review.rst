@@ -8,7 +8,7 @@ row is a fault shown by a failing case. Rows R1 to R17 come from that review,
 and S1 to S5 from a second review of the specification's resets, relock and
 scheduling. L1 is a change of the pipeline that layout called for, reviewed in
 the same way before it went in. B1 is a fault that a bench check found after
-the RTL freeze. T1 to T5 name the run that applies each reset alone in
+the RTL freeze, and B2 one that the gate simulation of release 1.0 found. T1 to T5 name the run that applies each reset alone in
 mid-traffic, with an access in the first cycle after it ends. The fixes are in the plan and the interface specification, and any
 later change to the architecture is reviewed the same way.
 
@@ -218,6 +218,17 @@ Bench runs are named by their plusargs, such as ``test=errors``.
      - Each input register takes its input only while its ready is high
        (commit ``532eda5``), as the interface says.
      - ``test=rstn``, ``test=softreset``, ``test=relock``, ``test=testmode``
+   * - B2
+     - ``CTRL.SOFT_RESET`` powers up at 1. Only the AXI reset cleared it, and
+       that acts on ``clk_axi``, which runs only once the PLL has locked, so
+       the core reset was released only after ``axi_clk`` started: it rose
+       five cycles before ``in_ready``, where the interface puts it six
+       cycles after.
+     - serious
+     - The register is cleared asynchronously by ``rst_n`` as well, as the
+       relock toggle is.
+     - sign-off's gate simulation, whose runs start from all ones and from
+       random flop values (every bench run)
    * - T1
      - ``rst_n`` falls with cells in every queue and rises again.
      - reset

@@ -231,12 +231,10 @@ A normal start:
 #. When ``eg_ready`` rises, each egress link layer gives its free buffers as ``eg_credit``
    pulses, since the egress credit counters start at zero.
 
-Release 1.0 has one known fault at power-up. The ``SOFT_RESET`` register is cleared only by
-the clocked AXI reset, which cannot act before the PLL first locks. If it powers up at 1, the
-core domain leaves reset only once ``axi_clk`` runs, and ``axi_clk`` then starts a few cycles
-before ``in_ready`` rises rather than six cycles after. The readies, credits and the first
-accesses still follow the rules above, and every later reset gives the specified counts. The
-fix, an asynchronous clear of the register from ``rst_n``, is not yet in the RTL.
+``CTRL.SOFT_RESET`` is cleared by ``rst_n`` as well as by the AXI reset, so that no power-up
+value can hold the core in reset until ``axi_clk`` runs. Release 1.0 lacked that clear: when the
+register powered up at 1, ``axi_clk`` started a few cycles before ``in_ready`` rose rather than
+six cycles after.
 
 To run the PLL at another setting, write the setting to ``PLL_CFG`` (0x080), then write 1 to
 ``PLL_CMD`` (0x084) and wait for its write response. The block then drops its readies,

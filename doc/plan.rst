@@ -284,8 +284,8 @@ the last of them. With the extra stages the logic sees an asynchronous
 assertion on a clock edge, and no D input changes inside its setup window when
 a reset arrives in the middle of traffic. The synchronizer flops are not
 scanned. Apart from the synchronizers, the sequencer's PLL-driving flops,
-``PLL_CFG`` and the relock toggle, all other flops have a synchronous reset or
-none, because ASAP7 has no scan flop with an asynchronous reset.
+``PLL_CFG``, the relock toggle and ``CTRL.SOFT_RESET``, all other flops have a
+synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset.
 
 .. table:: Reset sources
 
@@ -297,7 +297,15 @@ none, because ASAP7 has no scan flop with an asynchronous reset.
    divider flop                       ``rst_n`` low, ``pll_ready`` low
    reference (sequencer)              ``rst_n`` low
    ``PLL_CFG`` and the relock toggle  ``rst_n`` low, asynchronously
+   ``CTRL.SOFT_RESET``                ``rst_n`` low, asynchronously; the AXI reset, on
+                                      ``clk_axi``
    =================================  =========================================================
+
+``CTRL.SOFT_RESET`` holds the core reset synchronizer asynchronously. The AXI reset acts only
+on ``clk_axi``, which does not run before the PLL first locks, so the register is also cleared
+by ``rst_n``: a power-up value of 1 would otherwise hold the core in reset until ``clk_axi``
+runs, and ``in_ready`` would rise after ``axi_clk`` starts rather than before it. When
+``rst_n`` is released the AXI reset still holds the register's input at 0.
 
 The divider has a synchronizer of its own and does not take the soft reset. If
 it did, setting ``CTRL.SOFT_RESET`` would stop ``clk_axi`` before the write

@@ -72,9 +72,9 @@ reason = "the flag is cleared together with the AXI reset synchronizer and set o
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_ctrl.u_regs.cfg_refdiv*", "u_ctrl.u_regs.cfg_fbdiv*", "u_ctrl.u_regs.cfg_bandwidth*", "u_ctrl.u_regs.relock_toggle*", "u_ctrl.u_pll_seq.pll_refdiv*", "u_ctrl.u_pll_seq.pll_fbdiv*", "u_ctrl.u_pll_seq.pll_bandwidth*", "u_ctrl.u_pll_seq.reset_q*"]
+to = ["u_ctrl.u_regs.soft_reset*", "u_ctrl.u_regs.cfg_refdiv*", "u_ctrl.u_regs.cfg_fbdiv*", "u_ctrl.u_regs.cfg_bandwidth*", "u_ctrl.u_regs.relock_toggle*", "u_ctrl.u_pll_seq.pll_refdiv*", "u_ctrl.u_pll_seq.pll_fbdiv*", "u_ctrl.u_pll_seq.pll_bandwidth*", "u_ctrl.u_pll_seq.reset_q*"]
 modes = ["func"]
-reason = "the staged PLL setting, the relock toggle and the flops that drive the PLL are cleared by rst_n alone; at its release the AXI domain and the sequencer are still held in their clocked resets, so these flops load nothing then"
+reason = "the soft reset, the staged PLL setting, the relock toggle and the flops that drive the PLL are cleared by rst_n (the soft reset by the AXI reset too); at its release the AXI domain and the sequencer are still held in their clocked resets, so these flops load nothing then"
 
 [[crossing]]
 scheme = "reset"

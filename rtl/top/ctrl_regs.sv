@@ -149,7 +149,6 @@ module ctrl_regs
   // Settings, reset with the AXI domain
   always_ff @(posedge clk) begin
     if (rst) begin
-      soft_reset <= 1'b0;
       cfg_priority <= 4'd0;
       cfg_fixed <= 1'b0;
       cfg_in_enable <= 16'hFFFF;
@@ -158,9 +157,6 @@ module ctrl_regs
       cfg_eg_limit <= EG_LIMIT_DEFAULT;
       drop_clear <= 16'd0;
     end else begin
-      if (wr_en && wr_addr == ADDR_CTRL) begin
-        soft_reset <= merged[0];
-      end
       if (wr_en && wr_addr == ADDR_SCHED) begin
         cfg_priority <= merged[3:0];
         cfg_fixed <= merged[8];
@@ -178,6 +174,21 @@ module ctrl_regs
         cfg_eg_limit <= merged[4:0];
       end
       drop_clear <= wr_drop ? 16'(1) << wr_addr[3:0] : 16'd0;
+    end
+  end
+
+  // Soft reset
+  // It holds the core reset synchronizer asynchronously, so it is cleared by rst_n as well as
+  // by the AXI reset: the AXI reset acts only on axi_clk, which does not run before the PLL
+  // first locks, and a power-up value of 1 would otherwise hold the core in reset until then.
+  // At the release of rst_n the AXI reset still holds the flop's input at 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_reset <= 1'b0;
+    end else if (rst) begin
+      soft_reset <= 1'b0;
+    end else if (wr_en && wr_addr == ADDR_CTRL) begin
+      soft_reset <= merged[0];
     end
   end
 
