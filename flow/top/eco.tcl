@@ -41,8 +41,12 @@ foreach name $buffered {
         }
     }
 }
+# Their nets are held too, so that a hold buffer goes behind the port buffer and not between it
+# and the port (top-23: 15 inputs lost their buffer to a delay cell put ahead of it).
+set port_nets [get_nets -of_objects [get_ports $buffered]]
 set_dont_touch $port_buffers
-puts "eco: [llength $buffered] ports keep their buffers"
+set_dont_touch $port_nets
+puts "eco: [llength $buffered] ports keep their buffers and their nets"
 
 # Routed repair
 # The router's own command for it is kept with the other hooks. A router without that hook needs

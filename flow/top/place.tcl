@@ -34,8 +34,8 @@ proc band_rows {from count} {
 }
 
 # Places each {target_x instance} pair at the free site nearest its target in the given rows and
-# holds it there.
-proc hold_in_rows {targets rows} {
+# holds it there, keeping the given gap (in um) free on each side of every instance it places.
+proc hold_in_rows {targets rows {gap 0.0}} {
     set block [ord::get_db_block]
     set taken {}
     foreach entry $rows {
@@ -52,6 +52,7 @@ proc hold_in_rows {targets rows} {
     }
     # Site width (0.054 um)
     set site 54
+    set gap [expr {round($gap * [$block getDbUnitsPerMicron] / $site) * $site}]
     set worst 0
     foreach entry [lsort -integer -index 0 $targets] {
         lassign $entry target inst
@@ -84,7 +85,7 @@ proc hold_in_rows {targets rows} {
         $inst setOrient [$row getOrient]
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
-        dict lappend taken $y [list $x [expr {$x + $width}]]
+        dict lappend taken $y [list [expr {$x - $gap}] [expr {$x + $width + $gap}]]
         set worst [expr {max($worst, $cost)}]
     }
     return $worst
@@ -129,7 +130,7 @@ foreach inst [$block getInsts] {
         lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
     }
 }
-set worst [hold_in_rows $targets [band_rows $band_bottom $input_register_rows]]
+set worst [hold_in_rows $targets [band_rows $band_bottom $input_register_rows] $input_register_gap]
 puts [format "place: %d crossbar input registers held above their partition pins, at most %.1f um away" \
     [llength $targets] [microns $worst]]
 

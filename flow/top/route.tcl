@@ -11,22 +11,29 @@ set hold_options {}
 flow_hook hold_options
 
 # Global route
-# The router writes the congestion report only when edges stay over capacity. Detailed routing
-# starts only from a global route without overflow.
+# The router writes the congestion report only when edges stay over capacity, counted against
+# the adjusted capacity. Detailed routing starts only from a global route without overflow, so
+# the first route and the one after repair are both checked.
 set congestion_report $block_dir/reports/6_congestion.rpt
+proc check_congestion {report when} {
+    if {[file exists $report]} {
+        set channel [open $report]
+        set overflow_edges [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+        if {$overflow_edges} {
+            error "$when: global route left $overflow_edges congested gcells, listed in $report"
+        }
+    }
+    puts "check: $when: global route without overflow"
+}
 file delete -force $congestion_report
 global_route -congestion_report_file $congestion_report -verbose
-if {[file exists $congestion_report]} {
-    set channel [open $congestion_report]
-    set overflow_edges [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    if {$overflow_edges} {
-        error "global route left $overflow_edges congested gcells, listed in $congestion_report"
-    }
-}
+check_congestion $congestion_report "first route"
 estimate_parasitics -global_routing
 
 # Repair on global routes
+# The router follows the repairs incrementally and routes again what they changed.
+global_route -start_incremental
 # The test controls' nets are repaired with their case analysis lifted, as at placement, since
 # their routed wires are longer than placement foretold.
 set test_controls [get_ports {test_mode scan_en test_clk}]
@@ -41,8 +48,9 @@ set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 global_connect
-global_route -start_incremental
-global_route -end_incremental
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+check_congestion $congestion_report "after repair"
 
 # Detailed route
 detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \

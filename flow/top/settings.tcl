@@ -48,7 +48,9 @@ set scan_skip {*u_sync* *clk_axi_div* u_ctrl.u_pll_seq.* u_ctrl.u_resets.ref_sta
 set place_density 0.5
 # Crossbar stages held in rows: input registers over their partition pins, select registers in
 # their output's column, this far above the partitions (below the register files at 194 um).
-set input_register_rows 8
+set input_register_rows 12
+# Free room on each side of every input register, for its hold buffers and its pins' wires
+set input_register_gap 1.35
 set select_register_rows 5
 set select_register_height 35.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
