@@ -38,7 +38,8 @@ PG_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 PG_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 PG_ENV = DESIGN=$(PG_TOP) BLOCK_DIR=$(PG) SDC_FILE=$(PG_SDC) FLOW_DIR=$(CURDIR)/flow \
   MACRO_LEFS="$(PG_MACRO_LEFS)" MACRO_LIBS="$(PG_MACRO_LIBS)"
-PG_FLOW := $(wildcard flow/common/*.tcl) flow/pg/settings.tcl
+# Every stage also depends on the router's hooks, which the stages source.
+PG_FLOW := $(wildcard flow/common/*.tcl) flow/pg/settings.tcl $(wildcard tools/hooks/*.tcl)
 
 $(PG)/synth/files.f: $(call digest,$(PG_RTL))
 	mkdir -p $(dir $@)

@@ -20,7 +20,7 @@ TOP_LIBS_FF := $(PG_VIEWS)/louvar_pg_ff.lib macros/louvar_pll/louvar_pll_ff.lib
 TOP_ENV = DESIGN=$(TOP_NAME) BLOCK_DIR=$(TOP) SDC_FILE=$(TOP_SDC) FLOW_DIR=$(CURDIR)/flow \
   MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_REGFILE_LIB)" \
   MACRO_LIBS_SS="$(TOP_LIBS_SS)" MACRO_LIBS_FF="$(TOP_LIBS_FF)"
-TOP_FLOW := $(wildcard flow/common/*.tcl) flow/top/setup.tcl flow/top/settings.tcl
+TOP_FLOW := $(wildcard flow/common/*.tcl) flow/top/setup.tcl flow/top/settings.tcl $(wildcard tools/hooks/*.tcl)
 TOP_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 

@@ -12,6 +12,8 @@ read_stage 6_route
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set hold_options {}
+flow_hook hold_options
 
 # Port buffers
 # Sign-off wants a buffer between every switching port and the logic. The ports that have one keep
