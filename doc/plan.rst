@@ -501,17 +501,19 @@ comes down, and each port's request, grant, departure and drop pins are spread
 over the rest.
 
 The crossbar's two register stages are held in rows while the top is placed.
-Each input register goes into the lowest 8 rows of the band, above the port
-group pin that feeds it, and each select register into 5 rows across its
-output's column, 35 um above the port groups. Left free, the placer lifted whole
+Each input register goes into the lowest 12 rows of the band, above the port
+group pin that feeds it, with 1.35 um (one scan flop's width) kept free on each
+side for its hold buffers and pin wires, and each select register into 5 rows
+across its output's column, 35 um above the port groups. Left free, the placer lifted whole
 stages against the register files, which doubled the departure wire and
 crowded the top rows (run record "top-20 and top-21"). The stages are freed
 again before the repairs and the legal placement.
 
 Signals use M2 to M6 inside the port groups and M2 to M7 at the top. M8 and M9
 carry power. The routing stage stops with an error when global routing leaves
-any congested gcell, so detailed routing starts only from a global route
-without overflow.
+any congested gcell, at its first route and at the incremental route after
+its repairs, so detailed routing starts only from a global route without
+overflow (run record "top-22 to top-24").
 
 Clock tree
 ==========
