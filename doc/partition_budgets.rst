@@ -58,47 +58,60 @@ The specification allows 595 ps of insertion delay from ``u_pll/clk_out`` to eve
 memory of both levels (714 ps for ``clk_axi``), with 100 ps of skew. The top's part runs from
 the PLL at the west end of the top band through the core clock mux and the root buffer to the
 four ``clk`` pins on the partitions' north edges. The farthest pin, that of ``u_pg3``, lies
-about 520 um of trunk from the PLL, and the top balances the other three pins to it. Inside
+about 520 um of trunk from the PLL. Inside
 the partition the pin feeds two trunk buffers, one in each logic column, and a tree below each.
 
-We give the top 345 ps to each ``clk`` pin and the partition 250 ps from its pin to its last
-sink, 595 ps in all. The flat clock check (``check-clocks``) fails a layout in which any pin
-or any partition's tree takes more than its share, and it measures the whole path against
-595 ps, 714 ps and 100 ps as well.
+The partition's part is set by its own tree, which the signed-off partition fixes: its sinks
+lie 138.1 to 185.5 ps after its ``clk`` pin in top-21 and 134.2 to 181.3 ps in top-24. The top's part is set by
+the depth of its tree. The pins hang below the sixth level of the top's tree and are delayed so
+that the partitions' registers arrive with the top's own, which are four levels deeper; the
+pins therefore move with the top's placement: 312.2 to 325.5 ps in top-21 and 335.7 to
+352.8 ps in top-24, whose input registers take more rows.
+
+We give the top 370 ps to each ``clk`` pin and the partition 225 ps from its pin to its last
+sink, 595 ps in all. That leaves the top 17 ps over the latest pin measured so far and the
+partition 39 ps over its latest sink. The split was first 345 ps and 250 ps, derived from
+top-21 alone; top-24 put ``u_pg0/clk`` at 352.8 ps and ``u_pg1/clk`` at 347.9 ps, over that
+share, while the whole path stayed within 595 ps and 100 ps of skew, so the split was derived
+again from both builds. Pulling the pins earlier instead would put the partitions' registers
+ahead of the top's and take the hold slack of the departure bus (+8.5 ps at FF in top-24). The
+flat clock check (``check-clocks``) fails a layout in which any pin or any partition's tree
+takes more than its share, and it measures the whole path against 595 ps, 714 ps and 100 ps as
+well.
 
 ====================================  ==========  ==============
-Part of the path (SS, run top-21)     Share (ps)  Measured (ps)
+Part of the path (SS, run top-24)     Share (ps)  Measured (ps)
 ====================================  ==========  ==============
-PLL output to the ``clk`` pins        345         312.2 to 325.5
-``clk`` pin to the partition's sinks  250         138.1 to 185.5
-PLL output to any sink, ``clk_core``  595         451.4 to 511.0
-PLL output to any sink, ``clk_axi``   714         476.6 to 481.3
-Skew over both clocks and levels      100         59.6
+PLL output to the ``clk`` pins        370         335.7 to 352.8
+``clk`` pin to the partition's sinks  225         134.2 to 181.3
+PLL output to any sink, ``clk_core``  595         471.0 to 533.0
+PLL output to any sink, ``clk_axi``   714         511.0 to 514.4
+Skew over both clocks and levels      100         62.1
 ====================================  ==========  ==============
 
 The top's own registers are balanced to the partitions' registers rather than to the pins, so
-that a port path sees about the same clock at both ends. For example, the registers behind the
-ingress ports of ``u_pg0`` arrive at 498.2 ps on average, and the top's egress registers
-at 496.0 ps.
+that a port path sees about the same clock at both ends. For example, in top-24 the registers
+behind the ingress ports of ``u_pg0`` arrive at 522.8 ps on average, and the top's egress
+registers at 507.3 ps.
 
 Measured slack
 --------------
 
 The table gives the worst flat slack through each port group of each copy, setup at SS and
 hold at FF, in functional mode with extracted parasitics of both levels. It is written by
-``scripts/budget_table.py`` from the flat timing check of run top-21, which fails the layout
-if any entry is negative.
+``scripts/budget_table.py`` from the flat timing check of run top-24, the layout of release
+1.1, which fails the layout if any entry is negative.
 
 =================  ===========  ===========  ===========  ===========  ==========  ==========  ==========  ==========
 Port group         u_pg0 setup  u_pg1 setup  u_pg2 setup  u_pg3 setup  u_pg0 hold  u_pg1 hold  u_pg2 hold  u_pg3 hold
 =================  ===========  ===========  ===========  ===========  ==========  ==========  ==========  ==========
-``ingress_in``     +299.7       +306.4       +307.4       +298.9       +38.1       +40.3       +37.8       +45.5
-``ingress_out``    +339.3       +345.3       +345.0       +337.9       +86.4       +76.0       +78.4       +88.6
-``grant``          +352.4       +452.1       +455.1       +383.9       +199.1      +114.1      +109.0      +197.2
-``request``        +769.3       +782.2       +777.2       +693.8       +17.1       +27.3       +17.6       +16.2
-``departure``      +902.0       +878.4       +860.3       +892.9       +3.6        +9.7        +13.7       +4.9
-``voq_limit``      +596.8       +524.0       +363.4       +251.6       +134.3      +182.9      +242.0      +286.4
-``drop_events``    +779.8       +513.3       +363.2       +392.4       +24.4       +93.6       +162.1      +193.4
-``reset_scan_en``  +232.2       +461.4       +367.3       +265.4       +255.0      +155.4      +196.5      +243.4
-``scan``           +380.1       +567.6       +576.2       +590.4       +63.6       +98.4       +92.3       +43.3
+``ingress_in``     +267.3       +267.5       +284.2       +291.1       +42.4       +43.4       +45.2       +52.6
+``ingress_out``    +327.4       +333.4       +346.4       +343.8       +90.5       +84.7       +76.8       +83.2
+``grant``          +259.1       +474.7       +498.8       +212.3       +194.8      +108.8      +105.7      +205.2
+``request``        +729.5       +776.6       +765.6       +724.8       +23.7       +10.7       +16.5       +24.8
+``departure``      +910.2       +904.3       +876.4       +913.0       +8.5        +10.0       +23.7       +10.8
+``voq_limit``      +657.3       +559.7       +395.3       +286.9       +101.0      +164.3      +237.9      +266.4
+``drop_events``    +786.8       +589.3       +336.7       +289.4       +28.2       +50.8       +147.6      +297.0
+``reset_scan_en``  +280.5       +285.0       +286.5       +261.9       +235.8      +229.8      +230.9      +244.7
+``scan``           +348.0       +559.9       +559.9       +584.3       +53.9       +106.9      +96.1       +50.1
 =================  ===========  ===========  ===========  ===========  ==========  ==========  ==========  ==========

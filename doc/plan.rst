@@ -557,38 +557,39 @@ pg-07). The divider flop generates a clock and is left out of the skew group.
 
 Hold is repaired in the clock tree, routing and ECO stages with the kit's delay
 cells (``HB1xp67`` to ``HB4xp67``), which are kept out of every other repair,
-and only ends under a 10 ps margin are padded. With strong buffers alone the
-repair overshot the small hold need at the register file inputs many times
-over (run record "top-20 and top-21"). Top-21 has 4,982 hold buffers, 4,541 of
-them delay cells.
+and only ends under the stage's margin are padded (10 ps in the clock tree and
+routing stages, 5 ps in the ECO). With strong buffers alone the repair overshot
+the small hold need at the register file inputs many times over (run record
+"top-20 and top-21"), and a repair that also padded ends above the margin added
+6,739 delay cells in one ECO (run record "top-22 to top-24"). Top-24 has 4,694
+hold buffers, 4,298 of them delay cells.
 
-.. table:: Clock arrival from ``u_pll/clk_out`` at SS, flat check of top-21
+.. table:: Clock arrival from ``u_pll/clk_out`` at SS, flat check of top-24
 
    ===============================================================  ==============  ==========
    sinks                                                            arrival (ps)    limit (ps)
    ===============================================================  ==============  ==========
-   ``clk`` pins of ``u_pg0`` to ``u_pg3``                           312.2 to 325.5
-   port group flops and SRAMs (18,404 pins)                         451.4 to 511.0
-   top flops and register files on ``clk_core`` (4,596 pins)        490.7 to 504.1
-   all ``clk_core`` sinks                                           451.4 to 511.0  595
-   ``clk_axi`` sinks (175 pins)                                     476.6 to 481.3  714
-   skew over both clocks and levels                                 59.6            100
-   port registers, farthest from their interface's mean, SS and FF  17.6 and 11.1   25
+   ``clk`` pins of ``u_pg0`` to ``u_pg3``                           335.7 to 352.8
+   port group flops and SRAMs (18,404 pins)                         471.0 to 533.0
+   top flops and register files on ``clk_core`` (4,596 pins)        493.4 to 530.7
+   all ``clk_core`` sinks                                           471.0 to 533.0  595
+   ``clk_axi`` sinks (175 pins)                                     511.0 to 514.4  714
+   skew over both clocks and levels                                 62.1            100
+   port registers, farthest from their interface's mean, SS and FF  18.1 and 11.3   25
    ===============================================================  ==============  ==========
 
-The port group's own tree, measured in its own run, puts its registers 173.6 ps
-after its ``clk`` pin on average at SS (pg-07). The whole path leaves 84.0 ps of
-the ``clk_core`` limit. The earliest sink is an SRAM clock pin in ``u_pg1`` and
-the latest a VOQ count register in ``u_pg3``.
+The port group's own tree puts its registers 134.2 to 181.3 ps after its ``clk``
+pin at SS (top-24). The whole path leaves 62.0 ps of the ``clk_core`` limit.
 
 Split between the levels
 ------------------------
 
 The farthest ``clk`` pin, that of ``u_pg3``, lies about 520 um of trunk from the
-PLL, and the top's tree balances the other three pins to it, so the top's part is
-set by that run. The port group's part is set by its two trunks and the tree
-below them. We give the top 345 ps to each pin and the port group 250 ps from its
-pin to its last sink, which adds up to the 595 ps limit. The flat clock check
+PLL. The top's part is set by the depth of its tree, since the pins are delayed
+so that the port groups' registers arrive with the top's own; the port group's
+part is set by its two trunks and the tree below them. We give the top 370 ps to
+each pin and the port group 225 ps from its pin to its last sink, which adds up
+to the 595 ps limit. The flat clock check
 holds each level to its share. The shares and their measured values are in the
 partition budgets document, section Clock split.
 

@@ -3,8 +3,8 @@
 set core_limit 595.0
 set axi_limit 714.0
 # Split of clk_core's insertion between the levels (partition budgets, clock split)
-set top_share 345.0
-set partition_share 250.0
+set top_share 370.0
+set partition_share 225.0
 set skew_limit 100.0
 set port_skew_limit 25.0
 
