@@ -74,9 +74,9 @@ top-23 routed without overflow but its ECO stage stopped twice:
 * It then inserted 6,739 delay cells, most of them on scan inputs, for 4 endpoints that met
   hold and missed the 5 ps margin by a few picoseconds (worst ``u_pg1/in_valid[1]``, +2.8 ps
   on the router's extraction). The routed repair was not given the hold options of the
-  other stages, so it also padded ends that met the margin. It now takes them
-  (``-hold_missed_only``), and the stages depend on the router's hooks, which they did not
-  before, so that such a change rebuilds them.
+  other stages, so it also padded ends that met the margin. It now takes them, so that only
+  ends under the margin are padded, and the stages depend on the router's hooks, which they
+  did not before, so that such a change rebuilds them.
 
 top-24
 ------
