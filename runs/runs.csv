@@ -97,9 +97,18 @@ pg-07,louvar_pg,routing,65.9,0,10.1,0,0,9192,24673,
 pg-07,louvar_pg,finish,81.5,0,9.3,0,0,9192,24673,
 top-21,louvar_sch,placement,94.6,0,-30.4,,,4672,33560,crossbar stages held; HPWL 332.5 mm at first placement; RTL: credit pulse before eg_ready ignored
 top-21,louvar_sch,clock tree,30.6,0,10.1,,,5052,37827,3977 hold buffers with the kit's delay cells
-top-21,louvar_sch,routing,18.2,0,10.3,0,0,5197,41552,no global-route overflow
+top-21,louvar_sch,routing,18.2,0,10.3,0,0,5197,41552,no overflow at the first global route; the route after repair was not checked
 top-21,louvar_sch,eco,92.3,0,7.8,,0,5204,41664,routed repair on extracted wires
 top-21,louvar_sch,finish,158.9,0,11.0,,0,5204,41664,extracted; 4982 hold buffers in all
+top-22,louvar_sch,routing,,,9.1,5,0,,,RTL: SOFT_RESET also cleared by rst_n; first route without overflow but 5 edges over after repair (then unchecked); wire 372.4 mm
+top-22,louvar_sch,finish,,,13.1,,0,,,gate simulation 24 of 24 runs from all ones and random starts
+top-23,louvar_sch,routing,,,,0,0,,,input registers in 12 rows with 1.35 um free each side; route after repair checked
+top-23,louvar_sch,eco,,,,,,,,"stopped: delay cells ahead of 15 port buffers, then 6739 delay cells for 4 ends"
+top-24,louvar_sch,placement,66.6,0,-30.1,,,4640,33180,HPWL 333.7 mm at first placement
+top-24,louvar_sch,clock tree,22.7,0,10.0,,,5036,37698,4110 hold buffers
+top-24,louvar_sch,routing,-1.5,-1.5,9.9,0,0,5044,39723,no overflow at the first route or after repair
+top-24,louvar_sch,eco,47.3,0,6.1,,0,5057,39927,routed repair with the hold options: 4 hold cells
+top-24,louvar_sch,finish,114.7,0,11.3,,0,5057,39927,extracted; 4694 hold buffers in all; wire 374.1 mm
 pg-07,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,"SIGNOFF FAIL in its own run: gatesim (bench check at power-up, since corrected) and record"
 top-21,louvar_sch,sign-off,197.0,0,10.2,0,0,5250,42700,"SIGNOFF FAIL in its own run: gatesim, levels (partition run in another folder) and record"
 release-1.0,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,SIGNOFF PASS: 27 checks; layout of pg-07 rebuilt from a fresh clone; IR 0.24%; 25.46 mW
