@@ -21,7 +21,7 @@ $(DIGESTS)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-.PHONY: all model bench signoff ci clean \
+.PHONY: all model bench unit unit-fault signoff ci clean \
         synth-pg floorplan-pg pdn-pg scan-pg place-pg cts-pg route-pg finish-pg abstract-pg \
         picture-pg equivalence-pg check-floorplan-pg early-pg
 
@@ -131,8 +131,18 @@ model:
 bench:
 	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/bench
 
+# Unit benches of the egress port, datapath, control and port group, and the two changed
+# copies of the RTL that they must fail
+unit:
+	$(PYTHON) tests/unit.py --out build/unit --jobs $(THREADS)
+
+unit-fault:
+	$(PYTHON) tests/cases/unit_fault.py
+
 ci:
 	$(PYTHON) model/louvar_model.py --check
+	$(MAKE) unit
+	$(MAKE) unit-fault
 	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_pg
 	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_sch
 	$(MAKE) place-pg
