@@ -420,17 +420,17 @@ the top's ``clk_core`` scan flops and then of its ``clk_axi`` ones, each band
 from east to west, so that a chain crosses between the two related clocks once.
 The scan flop (SDFH) has only an inverting output, so every stage inverts the
 shifted data. The synchronizer flops, the divider, the sequencer's flops,
-``PLL_CFG`` and the relock toggle stay off the chains, and no chain ends on a
-synchronizer's first stage.
+``PLL_CFG``, the relock toggle and ``CTRL.SOFT_RESET`` stay off the chains, and no
+chain ends on a synchronizer's first stage.
 
-A whole chain holds 2,887 to 2,892 flops (top-21), well inside the 10% of
-balance that we aimed for. The figures of each part are in "Louvar-SCH
+A whole chain holds 2,887 or 2,891 flops (top-24), well inside the 10% of
+balance that the plan sets. The figures of each part are in "Louvar-SCH
 integration", section Scan and test.
 
 Floorplan
 =========
 
-.. table:: Floorplan of run top-21, sizes and places in um
+.. table:: Floorplan of runs top-21 to top-24 (the same in each), sizes and places in um
 
    =================  ========================================  ==========================================================
    region             size and place                            contents
@@ -704,7 +704,7 @@ the scheduler's 256 request bits.
 The specification counts cells as placed, with hold buffers, clock trees and
 scan, so we counted them at the first placement of both levels and set
 ``CELLS`` to bring that total nearest 118,000. At 64 the total was 129,398 (run
-record "Cell count and CELLS"), and at 48 it is 119,768 in pg-07 and top-21.
+record "Cell count and CELLS"), and at 48 it is 119,388 in pg-07 and top-24.
 
 .. table:: Cells
 
@@ -712,15 +712,15 @@ record "Cell count and CELLS"), and at 48 it is 119,768 in pg-07 and top-21.
    level                 estimate  first placement  final
    ====================  ========  ===============  ===============
    ``louvar_pg``, each   25,000    21,552 (pg-07)   24,673 (pg-07)
-   ``louvar_sch`` alone  18,000    33,560 (top-21)  41,664 (top-21)
-   plane                 118,000   119,768          140,356
+   ``louvar_sch`` alone  18,000    33,180 (top-24)  39,927 (top-24)
+   plane                 118,000   119,388          138,619
    ====================  ========  ===============  ===============
 
 The difference from the first placement is clock trees, hold buffers (most of
 them at the inputs of the 32 memories, whose views ask for about 50 ps of hold)
-and the top's repeaters. The top routes with 371.7 mm of wire (top-21), once the
+and the top's repeaters. The top routes with 374.1 mm of wire (top-24), once the
 crossbar stages are held in rows as described under Placement of the blocks
-(run record "top-20 and top-21").
+(run records "top-20 and top-21" and "top-22 to top-24").
 
 One SRAM is 16.72 x 84.0 um (1,404 um2), and the four of a port group take
 5,618 um2. The port group's height is derived from them under Floorplan. At the

@@ -7,7 +7,8 @@ mutant of sign-off's draw):
 * egress: bit 0 of the cell FIFO's write slot inverted at the write address. In the plane,
   cells reach an egress FIFO at the same phase of the cell time after every reset, so each
   cell still lands where it is read; the unit bench feeds cells at any cycle offset.
-* departure: ``dep_valid`` held high once a cell has been sent. In the plane, the crossbar
+* departure: the serializer's "more words" condition stuck at 1, so that ``dep_valid``
+  stays high once a cell has been sent (in every port of the copy). In the plane, the crossbar
   passes a port's words only in the cell time after its grant, so the extra valid cycles
   reach no output; the unit bench of the port group checks ``dep_valid`` in every cycle.
 
@@ -28,8 +29,8 @@ FAULTS = [
      ".waddr ({write_slot, write_word[3:1]}),",
      ".waddr ({write_slot[3:1], ~write_slot[0], write_word[3:1]}),"),
     ("pg", "rtl/pg/pg_departure.sv",
-     "dep_valid <= send;",
-     "dep_valid <= send | dep_valid;"),
+     "sending_q <= word_q != 4'd15;",
+     "sending_q <= 1'b1;"),
 ]
 
 
