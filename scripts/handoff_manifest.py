@@ -19,10 +19,12 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
 
 
-# The run of a level is the last row of the runs table as committed, not as edited since.
+# The run of a level is the last layout run in the runs table as committed, not as edited since:
+# the last row of its finish stage. Sign-off rows, such as those of a release, name no layout.
 runs = {}
 for row in csv.DictReader(io.StringIO(git("show", "HEAD:runs/runs.csv"))):
-    runs[row["level"]] = row["run"]
+    if row["stage"] == "finish":
+        runs[row["level"]] = row["run"]
 
 commit = git("rev-parse", "--short=12", "HEAD")
 if git("status", "--porcelain", "--untracked-files=no"):
