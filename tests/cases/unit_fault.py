@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Run two unit benches on changed copies of the RTL, each of which must fail.
 
-Each change is one that the plane's top-level bench does not see (a surviving control
-mutant of sign-off's draw):
+Each change is a surviving control mutant of sign-off's draw, which the plane's top-level
+bench does not see, written out in the RTL:
 
-* egress: bit 0 of the cell FIFO's write slot inverted at the write address. In the plane,
-  cells reach an egress FIFO at the same phase of the cell time after every reset, so each
-  cell still lands where it is read; the unit bench feeds cells at any cycle offset.
+* egress: bit 0 of the cell FIFO's write slot inverted at its register's output, where
+  every reader (the write address and the slot's own increment and hold) sees it. The
+  register then loads its own inverted bit and toggles in every cycle without a slot step. In
+  the plane, cells reach an egress FIFO at the same phase of the cell time after every reset,
+  and rows are written every second cycle, so each row still lands in the slot that is read;
+  the unit bench feeds cells at any cycle offset.
 * departure: the serializer's "more words" condition stuck at 1, so that ``dep_valid``
   stays high once a cell has been sent (in every port of the copy). In the plane, the crossbar
   passes a port's words only in the cell time after its grant, so the extra valid cycles
@@ -24,10 +27,40 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 OUT = ROOT / "build/unit-fault"
 
+EGRESS_SLOT = """  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_word <= '0;
+      write_slot <= '0;
+    end else if (word_valid) begin
+      write_word <= write_word + 4'd1;
+      if (write_word == 4'(WORDS - 1)) begin
+        write_slot <= write_slot + 4'd1;
+      end
+    end
+  end
+"""
+
+EGRESS_SLOT_INVERTED = """  logic [3:0]  write_slot_q;
+  assign write_slot = {write_slot_q[3:1], ~write_slot_q[0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_word <= '0;
+      write_slot_q <= '0;
+    end else begin
+      write_slot_q <= write_slot;
+      if (word_valid) begin
+        write_word <= write_word + 4'd1;
+        if (write_word == 4'(WORDS - 1)) begin
+          write_slot_q <= write_slot + 4'd1;
+        end
+      end
+    end
+  end
+"""
+
 FAULTS = [
-    ("egress", "rtl/top/egress.sv",
-     ".waddr ({write_slot, write_word[3:1]}),",
-     ".waddr ({write_slot[3:1], ~write_slot[0], write_word[3:1]}),"),
+    ("egress", "rtl/top/egress.sv", EGRESS_SLOT, EGRESS_SLOT_INVERTED),
     ("pg", "rtl/pg/pg_departure.sv",
      "sending_q <= word_q != 4'd15;",
      "sending_q <= 1'b1;"),
