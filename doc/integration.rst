@@ -10,8 +10,8 @@ port group ``louvar_pg``, 16 SRAMs in the port groups, 16 register files along t
 and the PLL ``u_pll`` in the west column. The ports and registers are specified in the
 "Louvar-SCH interface" and the design in the "Louvar-SCH plan".
 
-Figures below come from the layouts of runs pg-07 (port group) and top-21 (plane), and each
-names its run. A release run replaces them.
+Figures below come from the layouts of runs pg-07 (port group) and top-24 (plane), which the
+release 1.1 run rebuilt unchanged, and each names its run.
 
 .. list-table:: The block
    :header-rows: 1
@@ -22,17 +22,17 @@ names its run. A release run replaces them.
      - run
    * - outline
      - 576 x 230 um, long side east-west
-     - top-21
+     - top-24
    * - port groups
      - 115 x 146.88 um each, lower left corners at x = 80.256, 206.400, 332.544 and 458.688 um,
        y = 6.528 um
-     - top-21
+     - top-24
    * - PLL
      - 50 x 40 um, lower left corner at (10.176, 170.496) um
-     - top-21
+     - top-24
    * - cells after routing
-     - 24,673 in each port group, 41,664 in the top
-     - pg-07, top-21
+     - 24,673 in each port group, 39,927 in the top (taps, fill and ties left out)
+     - pg-07, top-24
 
 Pins
 ====
@@ -44,7 +44,7 @@ the same column. West pins are on M4 at a pitch of 0.96 um and start just south 
 keep-out. No signal pin is on the east edge.
 
 The table is written by ``scripts/pin_table.py`` from the final DEF of the plane
-(``build/louvar_sch/7_final.def``, run top-21) with
+(``build/louvar_sch/7_final.def``, run top-24) with
 ``python3 scripts/pin_table.py --def build/louvar_sch/7_final.def``. Positions are pin centres
 in um from the lower left corner of the block: x on the south and north edges, listed west
 to east, and y on the west edge, listed north to south. A row on the south or north edge is
@@ -182,19 +182,19 @@ than that balance. The uncertainty is 35 ps for setup, which includes the PLL's 
      - mean (ps)
      - farthest from the mean (ps)
    * - ingress, each port group's south registers
-     - 487.3 to 500.8
+     - 506.8 to 522.8
      - 15.9
    * - egress
-     - 496.0
-     - 5.2
+     - 507.3
+     - 18.1
    * - AXI
-     - 478.5
-     - 1.9
+     - 512.4
+     - 1.4
 
-These arrivals come from the flat clock check of top-21, from ``u_pll/clk_out``. At FF the
-ingress registers stay within 10.6 ps of their mean, and the egress and AXI registers within
-6.1 ps. Over all flop and memory clock pins ``clk_core`` arrives at 451.4 to 511.0 ps and
-``clk_axi`` at 476.6 to 481.3 ps, with a skew of 59.6 ps (top-21).
+These arrivals come from the flat clock check of top-24, from ``u_pll/clk_out``. At FF the
+ingress registers stay within 10.6 ps of their mean, the egress registers within 11.3 ps and
+the AXI registers within 0.8 ps. Over all flop and memory clock pins ``clk_core`` arrives at
+471.0 to 533.0 ps and ``clk_axi`` at 511.0 to 514.4 ps, with a skew of 62.1 ps (top-24).
 
 The Liberty views of ``louvar_sch`` time no data port. ``clk_core`` and ``clk_axi`` start at
 the PLL inside the block, so the timing model has no input clock pin to relate the link and
@@ -278,17 +278,17 @@ the testbench's workload run and the 0.7 V nominal supply, so 3% is 21 mV.
      - 2.5%
      - 1.52% (10.6 mV)
      - 2.37% (16.6 mV)
-     - release 1.0 (top-21)
+     - release 1.1 (top-24)
    * - both levels
      - 3.0%
      - 1.76%
      - 2.60%
-     - pg-07, release 1.0
+     - pg-07, release 1.1
    * - left for the chip
      - none
      - 1.24%
      - 0.40%
-     - pg-07, release 1.0
+     - pg-07, release 1.1
 
 The shares leave the chip no part of the 3%, while the drops as built leave 1.24% on ``VDD``
 and 0.40% on ``VSS`` for the bumps, package and anything above the M9 straps. The sum of the
@@ -298,11 +298,11 @@ two levels is a bound, since their worst points need not be at the same place.
 the west edge and runs on a 2 um M8 strap, doubled by an M9 strap above it, 14.2 um to the
 PLL's west pins. They are never joined to ``VDD`` or ``VSS``, inside the block or outside it,
 and the chip must bring a separate, clean feed to each pin. The limit is 2% on ``VDDA``. The
-drop from pin to PLL is 1.40% (9.8 mV) on ``VDDA`` and 1.40% on ``VSSA`` (top-21), for the
+drop from pin to PLL is 1.40% (9.8 mV) on ``VDDA`` and 1.40% on ``VSSA`` (release 1.1), for the
 PLL's stated 8 mW, so any drop of the chip's feed up to the pins must stay within the
 remaining 0.60%.
 
-.. list-table:: Power at TT on the testbench's workload run, functional mode (release 1.0, layouts of pg-07 and top-21)
+.. list-table:: Power at TT on the testbench's workload run, functional mode (release 1.1, layouts of pg-07 and top-24)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -319,10 +319,10 @@ remaining 0.60%.
      - 8.0 mW
      - as stated by the analog team
    * - top's own cells and clock tree
-     - 12.9 mW
+     - 12.6 mW
      - the rest of the total
    * - plane
-     - 211.2 mW
+     - 210.9 mW
      - sign-off power check
 
 Keep-out and routing over the block
@@ -334,7 +334,7 @@ its edge pins and from the bump layer onto the M9 straps.
 
 The PLL's keep-out is inside the block and needs nothing from the chip. A 10 um halo around
 the PLL holds no cells, and no signal wire passes over the PLL or its halo on M1 to M7 except
-the PLL's own nets, which cross the east strip of the halo to its pins. In top-21 the
+the PLL's own nets, which cross the east strip of the halo to its pins. In top-24 the
 nearest cell is 10.02 um from the PLL, and no other net has a shape over it. The GDS holds
 the PLL as an empty cell named ``louvar_pll``, which the analog team's layout replaces.
 
@@ -352,7 +352,8 @@ Chain k enters on ``scan_in[k]``, passes through chain k of ``u_pg0``, ``u_pg1``
 ``u_pg3`` in turn and then through a share of the top's flops, and leaves on ``scan_out[k]``.
 The scan flops have an inverting output only, so every stage inverts the shifted data and
 the chain order must be taken from the netlist. The reset and lock synchronizers, the PLL
-sequencer's flops, ``PLL_CFG`` and the relock toggle are not on the chains.
+sequencer's flops, ``PLL_CFG``, the relock toggle and ``CTRL.SOFT_RESET`` are not on the
+chains, because each has an asynchronous reset or is a synchronizer.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -365,13 +366,13 @@ sequencer's flops, ``PLL_CFG`` and the relock toggle are not on the chains.
      - 574 or 575
      - pg-07
    * - flops of a chain in the top
-     - 591 or 592
-     - top-21
+     - 591
+     - top-24
    * - flops of a whole chain
-     - 2,887 to 2,892
-     - top-21
+     - 2,887 or 2,891
+     - top-24
 
-The scan shift simulation of top-21 shifts a pattern through all eight chains of the routed
+The scan shift simulation of top-24 shifts a pattern through all eight chains of the routed
 netlists, before and after a capture, and every chain delivers it.
 
 What is estimated

@@ -38,3 +38,25 @@ partition (pg-05) and 43,515 at the top (top-17), 142,823 in all. The difference
 first placement is almost all hold buffers, about 3,000 in each partition and 7,800 at the
 top, most of them at the inputs of the 32 memories, whose views ask for about 50 ps of hold
 at every corner.
+
+Release 1.1 (pg-07 and top-24)
+------------------------------
+
+The layouts of release 1.1 hold these counts, taps, fill, decap and tie cells left out. The
+synthesis counts are sign-off's (``synth_cells``), the first-placement and final counts are
+taken from the DEF of each stage.
+
+=============  ========  ==========  ===============  ===========  ================
+Level          Estimate  Synthesis   First placement  Final        Run
+=============  ========  ==========  ===============  ===========  ================
+louvar_pg      25,000    20,273      21,552           24,673       pg-07
+louvar_sch     18,000    22,012      33,180           39,927       top-24
+plane          118,000   103,104     119,388          138,619      4 x pg + top
+=============  ========  ==========  ===============  ===========  ================
+
+The first-placement total is 1.2% over the plan's 118,000, at ``CELLS`` = 48, the end of the
+accepted range nearest to it. Each port group is 3,448 cells under its estimate at the first
+placement and the top 15,180 over it, so the plane's total lands near the plan while its split
+between the levels does not. After routing each port group holds 3,121 more cells and the top
+6,747 more: clock trees, repeaters and hold buffers (4,694 of them at the top). Sign-off counts
+24,674 cells in the port group and 40,961 in the top after routing.

@@ -23,16 +23,16 @@ louvar_sch,bench_plane_gbps,435.37
 louvar_sch,bench_uniform_gbps,410.43
 louvar_sch,bench_window_end_ns,3391.8
 louvar_sch,bench_window_start_ns,1886.5
-louvar_sch,cell_area_um2,5249.76
+louvar_sch,cell_area_um2,5102.08
 louvar_sch,core_area_um2,128877
 louvar_sch,die_area_um2,132480
-louvar_sch,excepted_endpoints,2722
+louvar_sch,excepted_endpoints,2728
 louvar_sch,exceptions,20
-louvar_sch,hold_slack_ns,0.010162
+louvar_sch,hold_slack_ns,0.006053
 louvar_sch,max_delays_ns,16.528
 louvar_sch,period_ns,10
-louvar_sch,power_mw,211.234
-louvar_sch,setup_slack_ns,0.197014
-louvar_sch,synth_cells,22950
-louvar_sch,timed_endpoints,24355
-louvar_sch,wire_length_um,371832
+louvar_sch,power_mw,210.9
+louvar_sch,setup_slack_ns,0.179978
+louvar_sch,synth_cells,22012
+louvar_sch,timed_endpoints,24356
+louvar_sch,wire_length_um,374095

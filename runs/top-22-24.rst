@@ -104,3 +104,49 @@ Cells are counted from the DEF without taps, fill, decap and tie cells. The sign
 top-24 comes from a run of ``signoff run --only slack,electrical,clocks,routing`` on it
 (slack 48 of 48, electrical 13 of 13, clocks 13 of 13, routing 6 of 6); the release run's
 whole sign-off of the same layout is in the run record "Release 1.1".
+
+Worst paths of top-24
+---------------------
+
+The flat timing check of both levels on the top-24 layout (``make check-flat``, extracted
+parasitics of both levels; the release run repeats it on the same DEF and netlists)::
+
+    PATH func_SS setup 170.4 ps from u_pg0/g_port[2].u_port.u_ingress.voq_q[2]$_DFFE_PP_/QN
+        to u_pg0/g_port[2].u_port.u_credit.pending_q[5]$_SDFF_PP1_/D
+    PATH func_SS hold 38.2 ps from u_xbar.stage_data[423]$_DFF_P_/QN to u_sched.request[230]$_DFF_P_/SI
+    PATH func_FF hold 8.5 ps from u_pg0/g_port[3].u_port.u_departure.dep_data[12]$_DFF_P_/QN
+        to u_xbar.stage_data[108]$_DFF_P_/D
+    PATH shift_SS setup 1553.0 ps from rst_n to u_ctrl.u_drop.clear_seen[3]$_SDFF_PP0_/D
+    PATH shift_FF hold 8.5 ps (the same path as func_FF)
+
+Setup is limited inside the port group, on the credit logic behind the ingress, as in top-21;
+the top's own paths have more slack. Hold at FF is limited on the departure bus from
+``u_pg0`` to the crossbar's input registers, which stand right above its pins, so the path
+has little wire to delay it. In shift the setup figure is the bound of ``rst_n`` against the
+slow test clock.
+
+Hold buffers of top-24
+----------------------
+
+``scripts/hold_groups.tcl`` on the final DEF and SPEF of top-24 at FF assigns each of the
+4,694 hold buffers to the path group of the worst hold path through it (means in ps over the
+endpoints each group serves):
+
+==============================  =======  =========  =====  =====  ==========  ======================================================
+Path group                      Buffers  Endpoints  Hold   Skew   top-19      What drives it
+==============================  =======  =========  =====  =====  ==========  ======================================================
+register file inputs            2,893    1,279      50.0   37.3   5,118       50 ps hold of the typical-only view, flop to pin
+scan shift (SI pins)            691      660        7.7    36.3   791         Q to SI with no logic, neighbours on different leaves
+link ports (in and out)         556      500        51.2   --     366         minimum port delays of 0 at the mean arrival
+partition to top                243      230        6.3    129.7  504         partition latency in its clock-to-output arc, derate
+clock crossings (AXI, core)     163      57         5.9    37.4   274         ``clk_axi`` leads and shares only the path to the mux
+AXI inputs                      95       43         1.1    --     206         minimum input delay of 0
+other                           53       42         5.4    37.5   156         mostly AXI to core paths
+==============================  =======  =========  =====  =====  ==========  ======================================================
+
+The top-19 column is the same script on top-19 (run record "top-20 and top-21"), where the
+link-port group counted only the ingress ports. The register files' group fell from 5,118 to
+2,893 once hold repair could use the kit's delay cells (top-21), and the partition-to-top
+group by half once the crossbar's input registers stood above the partition pins. The register
+files and the scan chains still take three quarters of the buffers: their cause is in the
+memory's hold view and in the chain order, and neither was changed.
