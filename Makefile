@@ -66,7 +66,7 @@ $(PG)/5_cts.odb: $(PG)/4_place.odb $(call digest,flow/pg/cts.tcl $(PG_FLOW))
 $(PG)/6_route.odb: $(PG)/5_cts.odb $(call digest,flow/pg/route.tcl $(PG_FLOW))
 	$(call layout,flow/pg/route.tcl,$(PG)/logs/6_route.log,$(PG_ENV))
 
-$(PG)/7_final.odb: $(PG)/6_route.odb $(call digest,flow/pg/finish.tcl $(PG_FLOW) scripts/merge_gds.sh)
+$(PG)/7_final.odb: $(PG)/6_route.odb $(call digest,flow/pg/finish.tcl $(PG_FLOW) scripts/merge_gds.sh scripts/gds_empty_cells.py)
 	$(call layout,flow/pg/finish.tcl,$(PG)/logs/7_finish.log,$(PG_ENV))
 	scripts/merge_gds.sh $(PG_TOP) $(PG)/7_final.def $(PG)/7_final.gds $(PG_MACRO_LEFS)
 

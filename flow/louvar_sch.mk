@@ -69,7 +69,7 @@ $(TOP)/6_route.odb: $(TOP)/5_cts.odb $(call digest,flow/top/route.tcl $(TOP_FLOW
 $(TOP)/6_eco.odb: $(TOP)/6_route.odb $(call digest,flow/top/eco.tcl $(TOP_FLOW))
 	$(call layout,flow/top/eco.tcl,$(TOP)/logs/6_eco.log,$(TOP_ENV))
 
-$(TOP)/7_final.odb: $(TOP)/6_eco.odb $(call digest,flow/top/finish.tcl $(TOP_FLOW) scripts/merge_gds.sh)
+$(TOP)/7_final.odb: $(TOP)/6_eco.odb $(call digest,flow/top/finish.tcl $(TOP_FLOW) scripts/merge_gds.sh scripts/gds_empty_cells.py)
 	$(call layout,flow/top/finish.tcl,$(TOP)/logs/7_finish.log,$(TOP_ENV))
 	MERGE_GDS=$(PG)/7_final.gds MERGE_EMPTY='fakeram.*|fakeregfile.*|louvar_pll' \
 	  scripts/merge_gds.sh $(TOP_NAME) $(TOP)/7_final.def $(TOP)/7_final.gds $(TOP_MACRO_LEFS)

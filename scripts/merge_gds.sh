@@ -26,4 +26,8 @@ GDS_ALLOW_EMPTY="${MERGE_EMPTY:-fakeram.*}" QT_QPA_PLATFORM=offscreen klayout -z
     -rd out_file="$gds" -rd tech_file="$work/asap7.lyt" -rd layer_map="" \
     -r "$FLOW_HOME/util/def2stream.py" > "$work/merge.log" 2>&1 || { tail -20 "$work/merge.log"; exit 1; }
 test -s "$gds"
+
+# Cells without a layout (memories, PLL) are written as empty cells of their own names.
+QT_QPA_PLATFORM=offscreen klayout -zz -rd gds="$gds" -rd allowed="${MERGE_EMPTY:-fakeram.*}" \
+    -r "$(dirname "$0")/gds_empty_cells.py"
 echo "merge_gds: wrote $gds"
