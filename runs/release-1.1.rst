@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-The release run built both levels from a fresh clone of the repository, at commit ``f7d329b``,
-with an empty build folder, at four threads (``THREADS=4``), and ran::
+The release was run three times on the same commit's layouts, each from a fresh clone of the
+repository with an empty build folder, at four threads (``THREADS=4``), running::
 
     make finish-pg finish-top
     make signoff SIGNOFF_FLAGS=--record
@@ -10,19 +10,40 @@ with an empty build folder, at four threads (``THREADS=4``), and ran::
     make handoff-check
     make handoff-check-fault
 
-The layout stages and both sign-offs ran at the same commit; nothing was pulled into the clone
-during the run. ``make signoff`` rebuilt no stage: it wrote the partition's abstract views
-again, as it does on every call, and they came out byte for byte the same. Release 1.1 is
-commit ``f7d329b``.
+``make signoff`` builds nothing more after the first line: it writes the partition's abstract
+views again, as it does on every call, and they came out byte for byte the same in each run.
+Every run rebuilt the layouts of pg-07 and top-24 (the same DEF and netlists, byte for byte).
 
-The layouts are identical to those of runs pg-07 and top-24 (the same DEF, netlists and
-abstract views, byte for byte, as a rebuild of the same commit in the project's own build
-folder gave).
+===  =========  ==========================================  ==================================================
+Run  Commit     Clone                                       Result
+===  =========  ==========================================  ==================================================
+A    f7d329b    outside the project's folder, build folder  both levels SIGNOFF PASS (27 and 28 checks), the
+                inside the clone                            lock not applicable; own checks and hand-off passed
+B    940aabe    beside the project's checkout, build        both levels SIGNOFF PASS with the lock (28 and 29
+                folder linked under /var/cache              checks); own checks and hand-off passed
+C    a21224f    as B                                        louvar_pg SIGNOFF PASS (28 checks); the top's
+                                                            sign-off had not ended when this was written
+===  =========  ==========================================  ==================================================
+
+Run A's clone had no lock to compare, since sign-off looks for it beside the repository, so
+run B was made from a clone beside the project's checkout, where the lock check compares and
+passes. Runs A and B wrote the same ``runs/signoff.csv``, figure for figure.
+
+Comparing the two runs' GDS showed that the stream writer's result depended on where the
+build folder was: it wrote the PLL as an empty cell ``louvar_pll`` in run A, but in run B only
+placed it, without defining the cell, and every port-group GDS placed ``fakeram_256x128``
+without defining it, in both runs and in release 1.0. Commit ``a21224f`` defines each cell
+without a layout as an empty cell of its name after the merge, and stops on any other
+undefined cell; DEF and netlists are unchanged, and only the finish stages' GDS changed. Run C
+signs off that GDS. Release 1.1 is commit ``940aabe``, run B.
+
+The stage times, excerpts and figures below are run A's unless they say otherwise; run B gave
+the same figures.
 
 Stages
 ------
 
-Times are wall-clock times of the release run (UTC), taken from the run's log and the files
+Times are wall-clock times of run A (UTC), taken from the run's log and the files
 each stage wrote. CI and checks of the same layouts in another build folder ran on the machine
 at the same time.
 
@@ -45,7 +66,21 @@ hand-off read-back (make handoff-check)     11:23:39  11:47:20  23.7
 read-back fault (make handoff-check-fault)  11:47:20  11:49:09  1.8
 ==========================================  ========  ========  =======
 
-``make handoff``, ``make handoff-check`` and ``make handoff-check-fault`` were started beside
+Run B, with the same steps (UTC):
+
+==========================================  ========  ========  =======
+Stage                                       Start     End       Minutes
+==========================================  ========  ========  =======
+both levels, synthesis to GDS               12:17:50  12:22:13  4.4
+louvar_pg views, then sign-off              12:22:13  12:39:12  17.0
+louvar_sch sign-off                         12:39:12  13:51:21  72.2
+own checks                                  13:51:21  14:18:10  26.8
+hand-off views (make handoff)               12:39:43  12:56:26  16.7
+hand-off read-back (make handoff-check)     12:56:26  13:20:05  23.7
+read-back fault (make handoff-check-fault)  13:20:05  13:21:47  1.7
+==========================================  ========  ========  =======
+
+In each run ``make handoff``, ``make handoff-check`` and ``make handoff-check-fault`` were started beside
 the top's sign-off, once the layouts were final; they read only the finished layouts and write
 only their own folders.
 
@@ -59,10 +94,10 @@ does, and both routes had no overflow::
 Sign-off
 --------
 
-Both runs were whole sign-offs with ``--record``; their excerpts are in ``runs/signoff/`` and
-their figures in ``runs/signoff.csv``. The lock check is not applicable in a clone outside the
-project's folder, which has no lock to compare, and the excerpts leave its line out; ``signoff
-lock`` on the checkout gives LOCK PASS.
+Every run's sign-offs were whole sign-offs with ``--record``. The excerpts in ``runs/signoff/``
+are those of run B and include the lock check; ``runs/signoff.csv`` holds the figures, which
+were the same in every run. In run A the lock check was not applicable, as there was no lock
+beside the clone. Run A's last lines:
 
 louvar_pg::
 
@@ -200,8 +235,8 @@ Hand-off
 ``make handoff`` wrote 25 views and the manifest into ``build/handoff``. The manifest named
 the run ``release-1.0`` for both levels, because its script took the last row of the runs
 table, which the release 1.0 record had made a sign-off row. The script now takes each level's
-last layout run (commit ``24daecd``); run again on the release's views after the run, it names
-pg-07 and top-24 with the same checksums. ``make handoff-check`` read only the hand-off set in
+last layout run (commit ``24daecd``), and run B's manifest names pg-07 and top-24 and commit
+``940aabe``, unmodified. ``make handoff-check`` read only the hand-off set in
 fresh timer sessions::
 
     mode   corner check   hand-off   diff  layout RC   diff     flat  verdict
