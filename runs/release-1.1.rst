@@ -21,8 +21,9 @@ A    f7d329b    outside the project's folder, build folder  both levels SIGNOFF 
                 inside the clone                            lock not applicable; own checks and hand-off passed
 B    940aabe    beside the project's checkout, build        both levels SIGNOFF PASS with the lock (28 and 29
                 folder linked under /var/cache              checks); own checks and hand-off passed
-C    a21224f    as B                                        louvar_pg SIGNOFF PASS (28 checks); the top's
-                                                            sign-off had not ended when this was written
+C    a21224f    as B                                        both levels SIGNOFF PASS with the lock (28 and 29
+                                                            checks); hand-off passed; own checks after
+                                                            the sign-offs, see below
 ===  =========  ==========================================  ==================================================
 
 Run A's clone had no lock to compare, since sign-off looks for it beside the repository, so
@@ -35,9 +36,9 @@ placed it, without defining the cell, and every port-group GDS placed ``fakeram_
 without defining it, in both runs and in release 1.0. Commit ``a21224f`` defines each cell
 without a layout as an empty cell of its name after the merge, and stops on any other
 undefined cell; DEF and netlists are unchanged, and only the finish stages' GDS changed. Run C
-signs off that GDS. Release 1.1 is commit ``940aabe``, run B.
+signs off that GDS, and both levels passed. Release 1.1 is commit ``a21224f``, run C.
 
-The stage times, excerpts and figures below are run A's unless they say otherwise; run B gave
+The stage times, excerpts and figures below are run A's unless they say otherwise; runs B and C gave
 the same figures.
 
 Stages
@@ -66,19 +67,19 @@ hand-off read-back (make handoff-check)     11:23:39  11:47:20  23.7
 read-back fault (make handoff-check-fault)  11:47:20  11:49:09  1.8
 ==========================================  ========  ========  =======
 
-Run B, with the same steps (UTC):
+Runs B and C, with the same steps (start in UTC, and minutes):
 
-==========================================  ========  ========  =======
-Stage                                       Start     End       Minutes
-==========================================  ========  ========  =======
-both levels, synthesis to GDS               12:17:50  12:22:13  4.4
-louvar_pg views, then sign-off              12:22:13  12:39:12  17.0
-louvar_sch sign-off                         12:39:12  13:51:21  72.2
-own checks                                  13:51:21  14:18:10  26.8
-hand-off views (make handoff)               12:39:43  12:56:26  16.7
-hand-off read-back (make handoff-check)     12:56:26  13:20:05  23.7
-read-back fault (make handoff-check-fault)  13:20:05  13:21:47  1.7
-==========================================  ========  ========  =======
+==========================================  ==================  ==================
+Stage                                       Run B               Run C
+==========================================  ==================  ==================
+both levels, synthesis to GDS               12:17:50, 4.4 min   14:09:26, 4.6 min
+louvar_pg views, then sign-off              12:22:13, 17.0 min  14:14:02, 20.3 min
+louvar_sch sign-off                         12:39:12, 72.2 min  14:34:18, 68.2 min
+own checks                                  13:51:21, 26.8 min  15:42:31, see below
+hand-off views (make handoff)               12:39:43, 16.7 min  14:34:33, 16.8 min
+hand-off read-back (make handoff-check)     12:56:26, 23.7 min  14:51:18, 23.6 min
+read-back fault (make handoff-check-fault)  13:20:05, 1.7 min   15:14:52, 1.8 min
+==========================================  ==================  ==================
 
 In each run ``make handoff``, ``make handoff-check`` and ``make handoff-check-fault`` were started beside
 the top's sign-off, once the layouts were final; they read only the finished layouts and write
@@ -95,7 +96,7 @@ Sign-off
 --------
 
 Every run's sign-offs were whole sign-offs with ``--record``. The excerpts in ``runs/signoff/``
-are those of run B and include the lock check; ``runs/signoff.csv`` holds the figures, which
+are those of run C and include the lock check; ``runs/signoff.csv`` holds the figures, which
 were the same in every run. In run A the lock check was not applicable, as there was no lock
 beside the clone. Run A's last lines:
 

@@ -113,5 +113,5 @@ pg-07,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,"SIGNOFF FAIL in its own ru
 top-21,louvar_sch,sign-off,197.0,0,10.2,0,0,5250,42700,"SIGNOFF FAIL in its own run: gatesim, levels (partition run in another folder) and record"
 release-1.0,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,SIGNOFF PASS: 27 checks; layout of pg-07 rebuilt from a fresh clone; IR 0.24%; 25.46 mW
 release-1.0,louvar_sch,sign-off,197.0,0,10.2,0,0,5250,42700,SIGNOFF FAIL: gatesim from 2 of 4 power-up starts (SOFT_RESET); 27 passed; layout of top-21; IR VDD 1.52% VSS 2.37%; 211.2 mW
-release-1.1,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,SIGNOFF PASS: 27 checks; layout of pg-07 rebuilt from a fresh clone; IR 0.24%; 25.46 mW
-release-1.1,louvar_sch,sign-off,180.0,0,6.1,0,0,5102,40961,SIGNOFF PASS: 28 checks; layout of top-24 rebuilt from a fresh clone; no overflow at the first route or after repair; IR VDD 1.52% VSS 2.37%; 210.9 mW
+release-1.1,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,SIGNOFF PASS: 28 checks with the lock (run C; runs A and B the same figures); layout of pg-07 rebuilt from a fresh clone; IR 0.24%; 25.46 mW
+release-1.1,louvar_sch,sign-off,180.0,0,6.1,0,0,5102,40961,SIGNOFF PASS: 29 checks with the lock (run C; runs A and B the same figures); layout of top-24 rebuilt from a fresh clone; no overflow at the first route or after repair; IR VDD 1.52% VSS 2.37%; 210.9 mW
