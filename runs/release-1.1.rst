@@ -22,8 +22,7 @@ A    f7d329b    outside the project's folder, build folder  both levels SIGNOFF 
 B    940aabe    beside the project's checkout, build        both levels SIGNOFF PASS with the lock (28 and 29
                 folder linked under /var/cache              checks); own checks and hand-off passed
 C    a21224f    as B                                        both levels SIGNOFF PASS with the lock (28 and 29
-                                                            checks); hand-off passed; own checks after
-                                                            the sign-offs, see below
+                                                            checks); own checks and hand-off passed
 ===  =========  ==========================================  ==================================================
 
 Run A's clone had no lock to compare, since sign-off looks for it beside the repository, so
@@ -75,7 +74,7 @@ Stage                                       Run B               Run C
 both levels, synthesis to GDS               12:17:50, 4.4 min   14:09:26, 4.6 min
 louvar_pg views, then sign-off              12:22:13, 17.0 min  14:14:02, 20.3 min
 louvar_sch sign-off                         12:39:12, 72.2 min  14:34:18, 68.2 min
-own checks                                  13:51:21, 26.8 min  15:42:31, see below
+own checks                                  13:51:21, 26.8 min  15:42:31, 25.1 min
 hand-off views (make handoff)               12:39:43, 16.7 min  14:34:33, 16.8 min
 hand-off read-back (make handoff-check)     12:56:26, 23.7 min  14:51:18, 23.6 min
 read-back fault (make handoff-check-fault)  13:20:05, 1.7 min   15:14:52, 1.8 min
@@ -187,8 +186,8 @@ written again in full before it is read; no test at any port can see them.
 Own checks
 ----------
 
-``make signoff`` ran the own checks after both sign-offs had passed, and each passed; the
-whole command ended with status 0::
+In each run ``make signoff`` ran the own checks after both sign-offs had passed, and each
+passed; the whole command ended with status 0. Run C's lines::
 
     PLL KEEPOUT PASS
     CHECK FLAT TIMING PASS
@@ -236,8 +235,9 @@ Hand-off
 ``make handoff`` wrote 25 views and the manifest into ``build/handoff``. The manifest named
 the run ``release-1.0`` for both levels, because its script took the last row of the runs
 table, which the release 1.0 record had made a sign-off row. The script now takes each level's
-last layout run (commit ``24daecd``), and run B's manifest names pg-07 and top-24 and commit
-``940aabe``, unmodified. ``make handoff-check`` read only the hand-off set in
+last layout run (commit ``24daecd``), and the manifests of runs B and C name pg-07 and top-24 and
+commits ``940aabe`` and ``a21224f``, unmodified. The read-back below is run A's; runs B and C
+gave the same table. ``make handoff-check`` read only the hand-off set in
 fresh timer sessions::
 
     mode   corner check   hand-off   diff  layout RC   diff     flat  verdict
