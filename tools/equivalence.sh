@@ -45,8 +45,18 @@ if grep -qE "^(x|undriven|full_case|parallel_case) " "$work/in/findings.txt"; th
 registers: free
 mode: strict"
 fi
-stages=$(dirname "$file_list")/stages
-if [ -d "$stages" ]; then cp -r "$stages" "$work/in/stages"; hints="hints: ['in/stages']"; else hints=""; fi
+# Hints of a run with clock gates hold its stages too, and name the keys that the job needs.
+synth_dir=$(dirname "$file_list")
+hints=""
+needs=""
+if [ -f "$synth_dir/hints/hints.lec" ]; then
+    cp -r "$synth_dir/hints" "$work/in/hints"
+    hints="hints: ['in/hints']"
+    needs=$(sed -n 's/^# the job needs //p' "$synth_dir/hints/hints.lec")
+elif [ -d "$synth_dir/stages" ]; then
+    cp -r "$synth_dir/stages" "$work/in/stages"
+    hints="hints: ['in/stages']"
+fi
 
 lib_list=$(for lib in $libs $macro_libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
@@ -58,6 +68,7 @@ verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 $golden_x
 $hints
+$needs
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}

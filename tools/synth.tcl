@@ -36,7 +36,7 @@ if {$macro_libs ne "none"} {
 # Only DFFHQNx1 to x3 have scan twins (SDFHx1 to x3), so every other flop, latch and scan cell is barred.
 # DFFASRHQN stays free for the few registers that the RTL clears asynchronously (the reset synchronizers
 # and the PLL's controls), which are kept off the scan chains anyway.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF* ICG*DC_* ICGx1_* ICGx2_* ICGx3_* ICGx5_*}
 set primary [string map {VT ""} [lindex $flavours 0]]
 set_tie_cells -high [list TIEHIx1_ASAP7_75t_$primary H] -low [list TIELOx1_ASAP7_75t_$primary L]
 
@@ -72,7 +72,16 @@ if {[info exists ::env(RESETS)] && $::env(RESETS) ne ""} {
 if {![info exists ::env(SIGNOFF_MODE)]} { set ::env(SIGNOFF_MODE) func }
 read_sdc -read_dir /opt/signoff $sdc
 
+# Clock gates
+# Enables of four bits or more become gates of the kit (ICGx4), each driving at most one leaf cluster
+# of 24 registers, so that layout needs no tree behind a gate. The gate's clock pin draws about
+# what two to three flop clock pins draw in a cycle, so smaller sets keep their multiplexers.
+# Synthesis ties the test enable low; the layout's scan stage drives it from scan_en.
+set_clock_gating -cells ICGx4_ASAP7_75t_$primary -min_bits [setting GATE_MIN_BITS 4] \
+    -max_bits [setting GATE_MAX_BITS 24]
+
 synthesize -stages $out/stages
+write_hints $out/hints
 
 if {$kept ne "none"} {
     write_netlist -flat -paths $out/synth.v
@@ -82,3 +91,4 @@ if {$kept ne "none"} {
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
+write_register_record -flat $out/register_record.tsv
