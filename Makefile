@@ -23,7 +23,7 @@ $(DIGESTS)/%.md5: % FORCE
 
 .PHONY: all model bench unit unit-fault signoff ci clean \
         synth-pg floorplan-pg pdn-pg scan-pg place-pg cts-pg route-pg finish-pg abstract-pg \
-        picture-pg equivalence-pg check-floorplan-pg early-pg
+        picture-pg equivalence-pg check-floorplan-pg early-pg check-clock-gates-pg check-clock-gates-fault-pg
 
 all: finish-pg
 
@@ -108,6 +108,18 @@ check-floorplan-pg: $(PG)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PG)/4_place.def --settings flow/pg/settings.tcl \
 	  --chains $(PG)/scan_chains.txt
 
+# Every clock sink behind the gate that synthesis gave it, and the same check on a copy with one
+# register moved under another gate, which must fail
+check-clock-gates-pg: $(PG)/4_place.odb
+	$(call layout,flow/common/clock_gates_check.tcl,$(PG)/logs/clock_gates_check.log,$(PG_ENV) CHECK_STAGE=4_place)
+
+check-clock-gates-fault-pg: $(PG)/4_place.odb
+	if $(call layout,tests/cases/clock_gate_moved.tcl,$(PG)/logs/clock_gates_fault.log,$(PG_ENV)); then \
+	  echo "clock gate check passed a register moved under another gate"; exit 1; \
+	fi
+	grep -q "is clocked behind" $(PG)/logs/clock_gates_fault.log
+	echo "CHECK CLOCK GATES FAULT PASS: a register moved under another gate fails"
+
 early-pg: $(PG)/4_place.odb
 	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS) --early $(PG)/4_place.def
 
@@ -149,6 +161,8 @@ ci:
 	$(MAKE) equivalence-pg
 	$(MAKE) early-pg
 	$(MAKE) check-floorplan-pg
+	$(MAKE) check-clock-gates-pg
+	$(MAKE) check-clock-gates-fault-pg
 	$(MAKE) synth-top
 	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --early $(BUILD)/louvar_sch/synth/synth.v
 

@@ -91,6 +91,7 @@ proc balance_port_registers {interfaces target_ps move_ps radius_um rounds} {
         }
         # Leaf nets: their driver's place and the mean arrival of their registers at each corner
         set leaves {}
+        set gate_leaves {}
         set inst_of {}
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK"} continue
@@ -110,9 +111,32 @@ proc balance_port_registers {interfaces target_ps move_ps radius_um rounds} {
                     dict set sums $corner [expr {$before + [dict get $by_cell $name $corner]}]
                 }
             }
-            if {!$count} continue
-            lassign [[$driver getInst] getLocation] x y
-            dict set leaves [$net getName] [list $net $x $y [dict map {corner sum} $sums { expr {$sum / $count} }]]
+            if {$count} {
+                lassign [[$driver getInst] getLocation] x y
+                dict set leaves [$net getName] [list $net $x $y [dict map {corner sum} $sums { expr {$sum / $count} }]]
+            }
+
+            # Nets that clock gates hang on, with the mean arrival of the registers behind them
+            set sums {}
+            set count 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![is_clock_gate [$iterm getInst]]} continue
+                set gated [[[$iterm getInst] findITerm GCLK] getNet]
+                if {$gated eq "NULL"} continue
+                foreach load [$gated getITerms] {
+                    set name [string map {\\ ""} [[$load getInst] getName]]
+                    if {![$load isInputSignal] || ![dict exists $by_cell $name]} continue
+                    incr count
+                    foreach corner $corners {
+                        set before [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+                        dict set sums $corner [expr {$before + [dict get $by_cell $name $corner]}]
+                    }
+                }
+            }
+            if {$count} {
+                lassign [[$driver getInst] getLocation] x y
+                dict set gate_leaves [$net getName] [list $net $x $y [dict map {corner sum} $sums { expr {$sum / $count} }]]
+            }
         }
         set moves {}
         set taken {}
@@ -154,10 +178,20 @@ proc balance_port_registers {interfaces target_ps move_ps radius_um rounds} {
                 if {![dict exists $inst_of $cell]} {
                     error "port balance: $cell is on no clock net"
                 }
-                lassign [[dict get $inst_of $cell] getLocation] x y
+                # A register behind a clock gate stays there: its gate moves, with all its registers.
+                set inst [dict get $inst_of $cell]
+                set targets $leaves
+                set gate [clock_gate_above [$inst findITerm CLK]]
+                if {$gate ne "none"} {
+                    if {[dict exists $moves $gate]} continue
+                    set inst [$block findInst $gate]
+                    set cell $gate
+                    set targets $gate_leaves
+                }
+                lassign [$inst getLocation] x y
                 set best ""
                 set best_off $off
-                dict for {leaf_name leaf} $leaves {
+                dict for {leaf_name leaf} $targets {
                     lassign $leaf net lx ly leaf_means
                     if {abs($lx - $x) + abs($ly - $y) > $radius} continue
                     if {[dict exists $taken $leaf_name] && [dict get $taken $leaf_name] >= 3} continue
@@ -171,7 +205,7 @@ proc balance_port_registers {interfaces target_ps move_ps radius_um rounds} {
                     }
                 }
                 if {$best ne ""} {
-                    dict set moves $cell [list [dict get $inst_of $cell] $best]
+                    dict set moves $cell [list $inst $best]
                     dict incr taken [$best getName]
                 }
             }

@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/clock_gates.tcl
 source $::env(FLOW_DIR)/pg/settings.tcl
 
 read_stage 4_place
@@ -104,12 +106,13 @@ proc registers_behind {inst} {
     set insts [list $inst]
     while {[llength $insts]} {
         set insts [lassign $insts inst]
-        set net [[$inst findITerm Y] getNet]
+        set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]]
+        set net [$output getNet]
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set load [$iterm getInst]
-            if {[string match BUF* [[$load getMaster] getName]]} {
+            if {[string match BUF* [[$load getMaster] getName]] || [is_clock_gate $load]} {
                 lappend insts $load
             } else {
                 lappend found [string map {\\ ""} [$load getName]]
@@ -163,7 +166,14 @@ set_dont_use *_ASAP7_75t_SL
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Only the ends that miss the margin are padded, and only up to it.
+set hold_options {}
+flow_hook hold_options
+# Hold is padded with the kit's delay cells, which the general list bars. The SRAMs' 50 ps hold
+# took two to four buffers an input without them.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 global_connect
@@ -171,6 +181,7 @@ estimate_parasitics -placement
 
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+check_clock_gates $block_dir/clock_gates.txt
 check_macros
 check_supplies
 check_constraints

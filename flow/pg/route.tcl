@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/port_skew.tcl
+source $::env(FLOW_DIR)/common/clock_gates.tcl
 source $::env(FLOW_DIR)/pg/settings.tcl
 
 read_stage 5_cts
@@ -23,7 +24,14 @@ estimate_parasitics -global_routing
 set port_spread [balance_port_registers $interfaces $port_balance_target_ps $port_move_ps $port_move_radius 2]
 puts [format "route: port registers within %.1f ps of their interface's mean on global routes" $port_spread]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Only the ends that miss the margin are padded, and only up to it.
+set hold_options {}
+flow_hook hold_options
+# Hold is padded with the kit's delay cells, which the general list bars. The SRAMs' 50 ps hold
+# took two to four buffers an input without them.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 global_connect
@@ -35,6 +43,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
     -output_drc $block_dir/reports/6_route_drc.rpt -verbose 0
 estimate_parasitics -global_routing
 
+check_clock_gates $block_dir/clock_gates.txt
 check_macros
 check_supplies
 check_constraints

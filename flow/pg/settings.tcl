@@ -52,7 +52,11 @@ set interfaces {
 # Routing
 set route_top_layer M6
 set route_adjustment 0.25
-set hold_margin 10
+# The router's hold aim already holds what switching neighbours take, and the flat check reads
+# both levels' parasitics joined, so the margin only covers the change from the partition alone
+# to the plane (4 to 6 ps).
+set hold_margin 6
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Finish
 # Fill comes in every flavour, since a gap takes the implant of the cells beside it.
