@@ -1,16 +1,34 @@
-# Hold buffers of the plane top by the path group they serve, at one corner of the functional mode
+# Hold buffers of the plane top or the port group by the path group they serve, at one corner of
+# the functional mode
 
 set platform $::env(PLATFORM_DIR)
 set layout $::env(HOLD_LAYOUT)
+set design louvar_sch
+if {[info exists ::env(DESIGN)]} { set design $::env(DESIGN) }
+if {$design ni {louvar_sch louvar_pg}} {
+    puts "HOLD ERROR: no path groups for $design"
+    exit 2
+}
 set spef ""
 if {[info exists ::env(HOLD_SPEF)]} { set spef $::env(HOLD_SPEF) }
-set pg_views $::env(PG_VIEWS)
 set corner FF
 if {[info exists ::env(HOLD_CORNER)]} { set corner $::env(HOLD_CORNER) }
 set report_dir [file dirname $layout]
 if {[info exists ::env(HOLD_REPORT_DIR)]} { set report_dir $::env(HOLD_REPORT_DIR) }
 
-foreach file [concat $layout $spef $::env(SDC_FILE) $pg_views/louvar_pg.lef] {
+# Macro views of the level
+if {$design eq "louvar_sch"} {
+    set pg_views $::env(PG_VIEWS)
+    set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $pg_views/louvar_pg.lef \
+        [file dirname [info script]]/../macros/louvar_pll/louvar_pll.lef]
+    set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $pg_views/louvar_pg_[string tolower $corner].lib \
+        [file dirname [info script]]/../macros/louvar_pll/louvar_pll_[string tolower $corner].lib]
+} else {
+    set macro_lefs [list $platform/lef/fakeram_256x128.lef]
+    set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib]
+}
+
+foreach file [concat $layout $spef $::env(SDC_FILE) $macro_lefs $macro_libs] {
     if {![file readable $file]} {
         puts "HOLD ERROR: $file is missing"
         exit 2
@@ -26,9 +44,7 @@ if {[file extension $layout] eq ".odb"} {
     foreach flavour {R L SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeregfile_128x64.lef
-    read_lef $pg_views/louvar_pg.lef
-    read_lef [file dirname [info script]]/../macros/louvar_pll/louvar_pll.lef
+    foreach lef $macro_lefs { read_lef $lef }
 }
 
 # Timing views of one corner
@@ -40,9 +56,7 @@ foreach flavour {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_liberty $pg_views/louvar_pg_[string tolower $corner].lib
-read_liberty [file dirname [info script]]/../macros/louvar_pll/louvar_pll_[string tolower $corner].lib
+foreach lib $macro_libs { read_liberty $lib }
 
 if {[file extension $layout] ne ".odb"} {
     read_def $layout
@@ -65,36 +79,62 @@ set_propagated_clock [all_clocks]
 # Path groups
 # The first group whose rule holds takes the path. A rule names the kinds of the path's start and
 # end (any for either), or asks for two different clocks.
-set groups {
-    crossing      {clocks differ}
-    scan          {start {scan_port partition_scan} end any}
-    scan          {start any end {scan_pin partition_scan scan_port}}
-    register_file {start any end register_file}
-    axi_input     {start axi_port end any}
-    link_port     {start link_port end any}
-    link_port     {start any end output_port}
-    partition_top {start partition end any}
-    top_partition {start any end partition}
-    other         {start any end any}
+if {$design eq "louvar_sch"} {
+    set groups {
+        crossing      {clocks differ}
+        scan          {start {scan_port partition_scan} end any}
+        scan          {start any end {scan_pin partition_scan scan_port}}
+        register_file {start any end register_file}
+        axi_input     {start axi_port end any}
+        link_port     {start link_port end any}
+        link_port     {start any end output_port}
+        partition_top {start partition end any}
+        top_partition {start any end partition}
+        other         {start any end any}
+    }
+} else {
+    set groups {
+        crossing      {clocks differ}
+        scan          {start scan_port end any}
+        scan          {start any end {scan_pin scan_port}}
+        sram_input    {start any end sram}
+        sram_output   {start sram end any}
+        control_input {start control_port end any}
+        ingress_input {start ingress_port end any}
+        north_input   {start north_port end any}
+        output_port   {start any end output_port}
+        register      {start any end any}
+    }
 }
 set group_order {}
 foreach {name rule} $groups {
     if {$name ni $group_order} { lappend group_order $name }
 }
 
-set axi_ports [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
-set axi_names [lmap port $axi_ports { get_full_name $port }]
 set scan_port_names [lmap port [get_ports {scan_in[*] scan_out[*]}] { get_full_name $port }]
-set partition_scan_pins {scan_in* scan_out* scan_en}
+if {$design eq "louvar_sch"} {
+    set axi_ports [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+    set axi_names [lmap port $axi_ports { get_full_name $port }]
+    set partition_scan_pins {scan_in* scan_out* scan_en}
+} else {
+    set control_names [lmap port [get_ports {rst scan_en}] { get_full_name $port }]
+    set ingress_names [lmap port [get_ports {in_valid[*] in_sop[*] in_eop[*] in_data[*]}] { get_full_name $port }]
+}
 
-proc pin_kind {name} {
-    set port [get_ports -quiet $name]
-    if {[llength $port]} {
-        if {$name in $::scan_port_names} { return scan_port }
+proc port_kind {name} {
+    if {$name in $::scan_port_names} { return scan_port }
+    if {[get_property [get_ports $name] direction] eq "output"} { return output_port }
+    if {$::design eq "louvar_sch"} {
         if {$name in $::axi_names} { return axi_port }
-        if {[get_property $port direction] eq "output"} { return output_port }
         return link_port
     }
+    if {$name in $::control_names} { return control_port }
+    if {$name in $::ingress_names} { return ingress_port }
+    return north_port
+}
+
+proc pin_kind {name} {
+    if {[llength [get_ports -quiet $name]]} { return [port_kind $name] }
     set pin [get_pins $name]
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set port_name [get_property $pin lib_pin_name]
@@ -105,6 +145,7 @@ proc pin_kind {name} {
         return partition
     }
     if {$master eq "fakeregfile_128x64"} { return register_file }
+    if {$master eq "fakeram_256x128"} { return sram }
     if {$port_name eq "SI"} { return scan_pin }
     return register
 }
@@ -361,6 +402,21 @@ foreach name $group_order {
     set path_report [sta::redirect_string_end]
     puts $channel "\n#### $name: [llength $group_samples] buffers, sample $buffer"
     puts $channel $path_report
+
+    # Worst endpoints of the group
+    # These are the ends that missed most before their hold buffers, with the clock figures behind it.
+    set ends [lsort -real -index 1 [lmap end_name [dict get $figures $name ends] {
+        list $end_name [expr {[dict get $paths $end_name slack] - [dict get $paths $end_name hold_delay]}]
+    }]]
+    puts $channel [format "%-8s %-8s %-8s %-8s %-8s %-8s %-8s  %s" miss launch capture skew hold crpr data "start > end"]
+    foreach entry [lrange $ends 0 4] {
+        set path [dict get $paths [lindex $entry 0]]
+        set launch [dict get $path launch]
+        puts $channel [format "%-8s %-8s %-8s %-8s %-8s %-8s %-8s  %s > %s" [figure [lindex $entry 1]] [figure $launch] \
+            [figure [dict get $path capture]] [figure [expr {$launch eq "" ? "" : [dict get $path capture] - $launch}]] \
+            [figure [dict get $path margin]] [figure [dict get $path reconvergence]] [figure [dict get $path data]] \
+            [dict get $path start] [lindex $entry 0]]
+    }
 }
 close $channel
-puts "typical paths: $report"
+puts "typical and worst paths: $report"

@@ -162,6 +162,13 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: $trunk_delays delay buffers balance the trunks"
 
+# Scan chains by clock leaf
+# The chains were stitched by placement before the tree existed. Each is stitched again so that
+# flops on one leaf or behind one gate follow each other, which spares most shift hold buffers.
+# The placement-stage record stays for the floorplan check.
+file copy -force $block_dir/scan_chains.txt $block_dir/scan_chains_leaf.txt
+order_scan_chains_by_leaf scan_out $block_dir/scan_chains_leaf.txt
+
 set_dont_use *_ASAP7_75t_SL
 
 estimate_parasitics -placement

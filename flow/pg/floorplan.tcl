@@ -12,8 +12,8 @@ source $platform/setRC.tcl
 flow_hook after_sdc
 
 # Outline
-# The width is fixed by the top's row of partitions. The height gives the utilization that we
-# expect once scan flops, taps, buffers and the clock tree are in.
+# The outline is fixed: the width by the top's row of partitions, the height at RTL freeze. Clock
+# gates took about a fifth of the cells out of the netlist, so the utilization now comes out lower.
 set block [ord::get_db_block]
 set cell_area 0.0
 set sram_area 0.0
@@ -29,12 +29,17 @@ foreach inst [$block getInsts] {
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-set core_area [expr {($cell_area * (1 + $placed_growth) + $sram_area) / $utilization}]
-set rows [expr {int(ceil($core_area / $core_width / $row_height))}]
+set rows [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $sram_area $core_width $core_height $die_width $die_height]
+if {abs($core_height + 2 * $core_margin - $die_height) > 0.001} {
+    error "floorplan: a die height of $die_height um holds no whole number of rows"
+}
+set expected [expr {($cell_area * (1 + $placed_growth) + $sram_area) / ($core_width * $core_height)}]
+if {$expected > $utilization} {
+    error [format "floorplan: the cells need %.1f%% of the fixed core, over %.0f%%" [expr {100 * $expected}] [expr {100 * $utilization}]]
+}
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, expected utilization %.1f%%" \
+    $cell_area $sram_area $core_width $core_height $die_width $die_height [expr {100 * $expected}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \

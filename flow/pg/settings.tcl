@@ -2,6 +2,7 @@
 
 # Floorplan
 set die_width 115.0
+set die_height 146.88
 set utilization 0.54
 set placed_growth 0.15
 set core_margin 1.08
