@@ -1,34 +1,59 @@
 # The project's own checks on the final databases of both levels
 
-.PHONY: own-checks check-flat check-flat-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
+.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-clocks joined-spef joined-spef-signoff check-slvt check-partitions check-reset-x check-scan check-vdda \
         check-power-sources check-power-sources-fault
 
 CHECKS_DIR := $(BUILD)/checks
+STA ?= sta
 CHECK_MACRO_LEFS = $(TOP_REGFILE_LEF) $(PG_MACRO_LEFS) macros/louvar_pll/louvar_pll.lef
 CHECK_MACRO_LIBS = $(TOP_REGFILE_LIB) $(PG_MACRO_LIBS) macros/louvar_pll/louvar_pll_CORNER.lib
-CHECK_FINAL = $(PG)/7_final.v $(PG)/7_final.spef $(TOP)/7_final.v $(TOP)/7_final.spef
+FLAT_CORNERS := SS FF
+FLAT_COPIES := u_pg0 u_pg1 u_pg2 u_pg3
+PARASITICS := $(BUILD)/parasitics
+CHECK_FINAL = $(PG)/7_final.v $(TOP)/7_final.v $(foreach corner,$(FLAT_CORNERS),$(PARASITICS)/router_$(corner).spef)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP) PG_DIR=$(PG) SDC_FILE=$(TOP_SDC) \
   MACRO_LEFS="$(CHECK_MACRO_LEFS)" MACRO_LIBS="$(CHECK_MACRO_LIBS)"
 
 own-checks:
 	status=0; \
-	for check in check-flat check-flat-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
-	    check-power-sources check-power-sources-fault; do \
+	for check in check-flat check-flat-fault check-flat-unjoined-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
+	    check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
+# Parasitics of the plane
+# Each level's finish stage writes its SPEF once for each corner. Both levels' parts of every net
+# that crosses a partition's boundary are joined at the partition pin into one SPEF of the plane
+# for each corner, from the router's extraction and, after a sign-off run, from sign-off's.
+$(PARASITICS)/router_%.spef: $(TOP)/7_final_%.spef $(PG)/7_final_%.spef $(call digest,scripts/join_spef.py)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/join_spef.py --top $(TOP)/7_final_$*.spef --partition $(PG)/7_final_$*.spef \
+	  --copies $(FLAT_COPIES) --corner $* --out $@
+
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+$(PARASITICS)/signoff_%.spef: $(call SIGNOFF_PARASITICS,louvar_sch,%) $(call SIGNOFF_PARASITICS,louvar_pg,%) \
+    $(call digest,scripts/join_spef.py)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/join_spef.py --top $(call SIGNOFF_PARASITICS,louvar_sch,$*) \
+	  --partition $(call SIGNOFF_PARASITICS,louvar_pg,$*) --copies $(FLAT_COPIES) --corner $* --out $@
+
+joined-spef: $(foreach corner,$(FLAT_CORNERS),$(PARASITICS)/router_$(corner).spef)
+joined-spef-signoff: $(foreach corner,SS TT FF,$(PARASITICS)/signoff_$(corner).spef)
+
 # Flat timing of both levels, one session for each mode and corner
-# These sessions run in OpenROAD, whose timer the sign-off helper for port budgets reads through
-# OpenSTA's own commands. In the router the helper reads report_arrival, whose late arrival at a
-# register's clock pin in shift mode also held data from ref_clk (an input timed against
-# clk_test there) through the clock muxes' redundant term: it put the mean clock arrival at
-# 2,000 ps and took the latest register as the reference of every port (run top-17).
+# These sessions run in OpenSTA's own timer, whose commands the sign-off helper for port budgets
+# reads. In the router the helper reads report_arrival, whose late arrival at a register's clock
+# pin in shift mode also held data from ref_clk (an input timed against clk_test there) through
+# the clock muxes' redundant term: it put the mean clock arrival at 2,000 ps and took the latest
+# register as the reference of every port (run top-17). OpenROAD links the two netlists with a
+# module net beside the flat net of each boundary net, files that net's parasitics under the flat
+# net and looks them up under the module net, so no SPEF reaches a boundary net there.
 # $(call flat_session,LOG,ENVIRONMENT)
 flat_session = mkdir -p $(dir $(1)) && \
-  $(2) $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(1) flow/checks/flat_session.tcl > $(1).out 2>&1 \
-  || { tail -40 $(1); false; } && \
-  $(TOOLS_DIR)/check_log.sh $(1)
+  $(2) $(STA) -threads $(THREADS) -no_splash -exit flow/checks/flat_session.tcl > $(1).out 2>&1 \
+  || { tail -40 $(1).out; false; } && \
+  { ! grep -E "^Warning (36[0-9]|471):" $(1).out || { echo "flat check: a constraint in $(1).out matches nothing"; false; }; }
 
 check-flat: $(CHECK_FINAL)
 	mkdir -p $(CHECKS_DIR)
@@ -36,7 +61,8 @@ check-flat: $(CHECK_FINAL)
 	for session in func:SS func:FF shift:SS shift:FF; do \
 	  mode=$${session%:*}; corner=$${session#*:}; budgets=; test $$mode = func && budgets=budgets; \
 	  $(call flat_session,$(CHECKS_DIR)/flat_$${mode}_$${corner}.log,\
-	    $(CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECKS="slack $$budgets") || status=1; \
+	    $(CHECK_ENV) FLAT_SPEF=$(PARASITICS)/router_$$corner.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECKS="slack $$budgets") || status=1; \
 	  grep -h "^FIGURE\|^FAIL\|^FLAT\|^PATH\|^BUDGET" $(CHECKS_DIR)/flat_$${mode}_$${corner}.log.out; \
 	done; \
 	test $$status -eq 0 && echo "CHECK FLAT TIMING PASS" || { echo "CHECK FLAT TIMING FAIL"; exit 1; }
@@ -46,20 +72,42 @@ check-flat-fault: $(CHECK_FINAL)
 	mkdir -p $(CHECKS_DIR)/cases
 	$(PYTHON) tests/cases/clock_fault_sdc.py $(TOP_SDC) $(CHECKS_DIR)/cases/fast_clock.sdc --period 900
 	if $(call flat_session,$(CHECKS_DIR)/flat_fault.log,\
-	    $(CHECK_ENV) SDC_FILE=$(CHECKS_DIR)/cases/fast_clock.sdc CHECK_MODE=func CHECK_CORNER=SS CHECKS=slack); then \
+	    $(CHECK_ENV) SDC_FILE=$(CHECKS_DIR)/cases/fast_clock.sdc FLAT_SPEF=$(PARASITICS)/router_SS.spef \
+	    CHECK_MODE=func CHECK_CORNER=SS CHECKS=slack); then \
 	  echo "flat check passed a 900 ps core clock"; exit 1; \
 	fi
 	grep -h "^FIGURE\|^FAIL\|^FLAT" $(CHECKS_DIR)/flat_fault.log.out
 	grep -q "^FLAT func_SS FAIL" $(CHECKS_DIR)/flat_fault.log.out
 	echo "CHECK FLAT FAULT PASS: the flat check fails a 900 ps core clock"
 
+# The flat check must fail on the plane SPEF with each boundary net left in its two parts, as
+# each level's own SPEF gives it. These sessions also give the clock arrival and port-group slack
+# that the unjoined parasitics give.
+UNJOINED := $(CHECKS_DIR)/cases/unjoined
+check-flat-unjoined-fault: $(PG)/7_final.v $(TOP)/7_final.v \
+    $(foreach corner,$(FLAT_CORNERS),$(TOP)/7_final_$(corner).spef $(PG)/7_final_$(corner).spef)
+	mkdir -p $(UNJOINED)
+	for corner in $(FLAT_CORNERS); do \
+	  $(PYTHON) tests/cases/unjoined_spef.py --top $(TOP)/7_final_$$corner.spef --partition $(PG)/7_final_$$corner.spef \
+	    --copies $(FLAT_COPIES) --out $(UNJOINED)/router_$$corner.spef || exit 1; \
+	  if $(call flat_session,$(UNJOINED)/flat_func_$${corner}.log,\
+	      $(CHECK_ENV) FLAT_SPEF=$(UNJOINED)/router_$$corner.spef CHECK_MODE=func CHECK_CORNER=$$corner \
+	      CHECKS="slack budgets clocks"); then \
+	    echo "flat check passed unjoined parasitics at $$corner"; exit 1; \
+	  fi; \
+	  grep -h "^FIGURE\|^FAIL\|^FLAT" $(UNJOINED)/flat_func_$${corner}.log.out; \
+	  grep -q "^FAIL [0-9]* drivers with loads outside their parasitics" $(UNJOINED)/flat_func_$${corner}.log.out || exit 1; \
+	done
+	echo "CHECK FLAT UNJOINED FAULT PASS: the flat check fails the unjoined parasitics at $(FLAT_CORNERS)"
+
 # Insertion delay, skew and port-register skew, in flat sessions of the functional mode
 check-clocks: $(CHECK_FINAL)
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for corner in SS FF; do \
-	  $(call layout,flow/checks/flat_session.tcl,$(CHECKS_DIR)/clocks_$${corner}.log,\
-	    $(CHECK_ENV) CHECK_MODE=func CHECK_CORNER=$$corner CHECKS=clocks) || status=1; \
+	  $(call flat_session,$(CHECKS_DIR)/clocks_$${corner}.log,\
+	    $(CHECK_ENV) FLAT_SPEF=$(PARASITICS)/router_$$corner.spef CHECK_MODE=func CHECK_CORNER=$$corner \
+	    CHECKS=clocks) || status=1; \
 	  grep -h "^FIGURE\|^FAIL\|^FLAT\|^note\|^  " $(CHECKS_DIR)/clocks_$${corner}.log.out; \
 	done; \
 	test $$status -eq 0 && echo "CHECK CLOCKS PASS" || { echo "CHECK CLOCKS FAIL"; exit 1; }
@@ -75,6 +123,7 @@ check-partitions: $(PG)/7_final.def $(TOP)/7_final.def
 
 # Four-state reset of the top's RTL
 include tools/simulate.mk
+include flow/reset_x.mk
 
 RESET_X_FILES = rtl/louvar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
   $(sort $(wildcard rtl/pg/*.sv)) macros/louvar_pll/louvar_pll_model.sv macros/sram/fakeram_256x128.v \

@@ -48,9 +48,12 @@ module ctrl_resets (
   );
 
   // Core domain
+  // The soft reset counts only while the AXI domain is live. On the first clk_axi edges after the
+  // PLL locks, the AXI reset's own stages and the slave still hold power-up values, and a write
+  // decoded from them could set it and reset the core again after the core had come out of reset.
   reset_sync u_sync_core (
     .clk    (clk_core),
-    .arst_n (rst_n & pll_ready & ~soft_reset),
+    .arst_n (rst_n & pll_ready & ~(soft_reset & axi_live)),
     .rst_n  (core_sync_n)
   );
 
