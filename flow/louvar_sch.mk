@@ -121,3 +121,34 @@ check-insertion-top: $(TOP)/7_final.odb $(PG)/7_final.odb
 
 early-top: $(TOP)/synth/synth.v
 	$(SIGNOFF) run signoff/louvar_sch.toml --early $(TOP)/synth/synth.v
+
+# Global-routing margin of the top
+# The routing stage's first route is repeated on the clock-tree database with MARGIN_CUTS percent
+# more of every layer's capacity taken, each in a session of its own, and a last session writes
+# reports/margin.txt. The stage's databases are only read.
+.PHONY: margin-top margin-top-fault
+MARGIN_CUTS := 0 5 10
+
+$(TOP)/reports/margin.txt: $(TOP)/5_cts.odb $(call digest,flow/top/margin.tcl $(TOP_FLOW))
+	rm -f $@
+	for cut in $(MARGIN_CUTS); do \
+	  $(call layout,flow/top/margin.tcl,$(TOP)/logs/margin_cut$$cut.log,$(TOP_ENV) MARGIN_CUT=$$cut) || exit 1; \
+	done
+	$(call layout,flow/top/margin.tcl,$(TOP)/logs/margin.log,$(TOP_ENV) MARGIN_CUTS="$(MARGIN_CUTS)")
+
+margin-top: $(TOP)/reports/margin.txt
+	cat $<
+
+# The margin script must stop when it finds no band: once without the partitions, once with them
+# raised to leave less than a gcell under the register files.
+margin-top-fault: $(TOP)/5_cts.odb
+	for fault in partitions rows; do \
+	  folder=$(TOP)/margin_fault/$$fault; \
+	  $(call layout,tests/cases/margin_fault.tcl,$$folder/logs/case.log,\
+	    $(TOP_ENV) MARGIN_FAULT=$$fault MARGIN_FAULT_DIR=$$folder) || exit 1; \
+	  if $(call layout,flow/top/margin.tcl,$$folder/logs/margin.log,$(TOP_ENV) BLOCK_DIR=$$folder MARGIN_CUT=0); then \
+	    echo "margin script gave figures without a band ($$fault)"; exit 1; \
+	  fi; \
+	  grep -h "margin: .*\(instances of\|gcell rows\)" $$folder/logs/margin.log || exit 1; \
+	done
+	echo "CHECK MARGIN FAULT PASS: the margin script stops on a database without a band"
