@@ -115,6 +115,12 @@ if {$mode eq "shift"} {
     set_max_delay 3000 -ignore_clock_latency -from [get_ports {rst_n rst_axi_n}]
     set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
 
+    # PLL lock
+    # The PLL is held in reset in test mode and lock stays low. The functional bound is kept, so
+    # that the wire to both synchronizers is bounded in this mode too.
+    set_max_delay 1176 -ignore_clock_latency -from [get_pins u_pll/lock]
+    set_false_path -hold -from [get_pins u_pll/lock]
+
     # PLL sequencer
     # In test mode the sequencer holds the PLL in reset with its controls unchanged and waits for
     # a lock that never comes, so pll_ready and the applied setting stay still while the chains
@@ -160,7 +166,11 @@ if {$mode eq "shift"} {
     set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
 
     # PLL lock
-    # lock is asynchronous to every clock and reaches only its two synchronizers.
+    # lock is asynchronous to every clock and reaches only its two synchronizers. The PLL's view
+    # gives it no arc, so the timer warns that the pin is no valid startpoint and lists both first
+    # stages as unconstrained, yet times them against this bound as paths without a clock. An
+    # input delay on the pin would clock them, but sign-off refuses one on an inner pin.
+    # flow/checks/lock_bound.tcl reports the slack at both first stages.
     set_max_delay 1176 -ignore_clock_latency -from [get_pins u_pll/lock]
     set_false_path -hold -from [get_pins u_pll/lock]
 
