@@ -28,6 +28,40 @@ set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
 $divider_clock connect [sta::sta_to_db_net $root_net]
 
+# Register file clocks
+# The tree puts each register file clock pin on a leaf of its own, hung on the branch that also
+# clocks the egress registers writing the file, so the file's 50 ps hold sees those registers'
+# clock plus a few picoseconds, and nearly every input needed hold cells. Each such leaf is hung
+# one level higher, above its branch buffer, so that the file is clocked about one buffer delay
+# ahead of the registers that write it.
+set moved 0
+foreach file [instances_of $register_file_master] {
+    set leaves {}
+    foreach pin_name {wclk rclk} {
+        set leaf [[[$file findITerm $pin_name] getNet] getFirstOutput]
+        if {$leaf ni $leaves} {
+            lappend leaves $leaf
+        }
+    }
+    foreach leaf $leaves {
+        set leaf_cell [$leaf getInst]
+        foreach iterm [[$leaf getNet] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $file} {
+                error "cts: [$leaf_cell getName] clocks [[$iterm getInst] getName] as well as [$file getName]"
+            }
+        }
+        set leaf_input [$leaf_cell findITerm A]
+        set branch [[[$leaf_input getNet] getFirstOutput] getInst]
+        if {![string match BUF* [[$branch getMaster] getName]]} {
+            error "cts: [$leaf_cell getName] hangs on [$branch getName], which is no clock buffer"
+        }
+        $leaf_input disconnect
+        $leaf_input connect [[$branch findITerm A] getNet]
+        incr moved
+    }
+}
+puts "cts: $moved register file leaves hung one level higher"
+
 # Divider path flavour
 # clk_axi passes the divider flop, an inverter and the mux gate. In the regular flavour these slow
 # down at SS far more than the low-Vt tree of clk_core, so the two related clocks would swap order

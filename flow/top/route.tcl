@@ -42,7 +42,7 @@ repair_design
 set_case_analysis 0 $test_controls
 repair_timing -setup
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
 set_dont_use $hold_delay_cells
 
 detailed_placement

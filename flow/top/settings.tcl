@@ -65,9 +65,14 @@ set clock_max_skew 25
 
 # Routing
 set route_top_layer M7
-# Only ends under the margin are padded, and only up to it. The margin covers the step from
-# global-route estimates to extraction, which took up to 9 ps of hold at FF.
-set hold_margin 10
+# Only ends under the margin are padded, and only up to it. The router's hold aim already holds
+# what switching neighbours take, and the routed repair pads what extraction finds under its own
+# margin, so this margin only has to keep that repair small.
+set hold_margin 6
+# On global routes only real misses are padded. Each cell added there lands in the band's lowest
+# rows, whose global route had no track to spare once the repairs were in, and the routed repair
+# pads the rest on extracted wires.
+set route_hold_margin 2
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # Routed repair aims, on extracted wires
 set eco_setup_margin 10
