@@ -8,7 +8,9 @@ row is a fault shown by a failing case. Rows R1 to R17 come from that review,
 and S1 to S5 from a second review of the specification's resets, relock and
 scheduling. L1 is a change of the pipeline that layout called for, reviewed in
 the same way before it went in. B1 is a fault that a bench check found after
-the RTL freeze, and B2 one that the gate simulation of release 1.0 found. T1 to T5 name the run that applies each reset alone in
+the RTL freeze, and B2 one that the gate simulation of release 1.0 found. H1 and H2 are faults
+of the hand-off set of release 1.1, and C1 to C5 come from the review of the clock gating and
+hold recovery of release 1.2. T1 to T5 name the run that applies each reset alone in
 mid-traffic, with an access in the first cycle after it ends. The fixes are in the plan and the interface specification, and any
 later change to the architecture is reviewed the same way.
 
@@ -229,6 +231,78 @@ Bench runs are named by their plusargs, such as ``test=errors``.
        relock toggle is.
      - sign-off's gate simulation, whose runs start from all ones and from
        random flop values (every bench run)
+   * - H1
+     - The flat check and the hand-off read-back read each level's SPEF on
+       its own. 887 to 906 drivers on nets that cross a port group's edge,
+       the clock entry among them, stay without parasitics, and the timer
+       reads the clock at the port groups' registers 50 to 80 ps early, so
+       the flat hold of every path into a port group is not known.
+     - serious
+     - Both levels' parts of every boundary net are joined into one SPEF of
+       the plane per RC corner, for the router's and sign-off's extraction.
+       The flat check, clock check and read-back read it and fail on any
+       unannotated driver.
+     - ``check-flat``, ``check-clocks``, ``handoff-check``, and
+       ``check-flat-unjoined-fault`` on the unjoined set
+   * - H2
+     - The PLL's view gives ``lock`` no arc, so both lock synchronizers'
+       first stages are listed as unconstrained and no report gives the
+       slack of the bound from the pin. Shift mode has no bound at all.
+     - serious
+     - The bound stays on the pin (an input delay on an inner pin fails the
+       sign-off's constraint check) in both modes, and the flat check finds
+       both first stages through the lock net and reports their slack.
+     - ``check-flat`` (``flow/checks/lock_bound.tcl``); run record
+       "lock-bound"
+   * - C1
+     - Gates held open by ``test_mode``: the bench's test-mode run holds
+       ``test_mode`` high with ``scan_en`` low and moves cells, and registers
+       that lost their hold multiplexer would load on every edge. The port
+       group has no ``test_mode`` port.
+     - serious
+     - Every gate's test enable is driven from ``scan_en``, at the scan
+       stage of the port group. The top has no gates.
+     - sign-off's gate simulation of the gated port group (every bench run),
+       ``check-scan``
+   * - C2
+     - The port-register balance moves registers onto a nearby leaf, the
+       SRAM taps join the nearest leaf and the trunk balance walks buffers
+       only, so a register or SRAM can end up under another gate or none.
+     - serious
+     - The balance moves a gated register's gate, never the register. SRAM
+       taps take only nets driven by clock buffers. The trunk balance walks
+       through gates. Each stage checks every clock sink against the gate
+       that synthesis gave it.
+     - ``check-clock-gates-pg``, ``check-clock-gates-fault-pg`` (a register
+       moved under another gate), equivalence of the placed netlist
+   * - C3
+     - A regular-flavour gate built as a stage of its own takes about 66 ps
+       at SS, more than the margins left to the 595 ps insertion limit, the
+       225 ps partition share and the 100 ps skew.
+     - serious
+     - Gates are swapped into the tree's SLVT flavour at the scan stage. The
+       tree builder clusters each gate's clock pin with the leaves and
+       balances the branches behind gates against the rest.
+     - ``check-clocks`` and sign-off's clock check at SS and FF
+   * - C4
+     - An arc from ``ref_clk`` to ``lock`` would time the first synchronizer
+       stage against a clock-to-output delay that was never measured.
+     - serious
+     - No arc. The bound starts at the pin, as H2.
+     - as H2
+   * - C5
+     - ``clk_axi`` stays low until ``pll_ready``. On its first edges the AXI
+       reset's stages and the slave hold power-up values, and the soft reset
+       flop loaded an unknown value and reset the core again after
+       ``in_ready`` had risen (every ``in_credit`` and ``eg_valid`` unknown
+       in the netlist check of release 1.1).
+     - serious
+     - The soft reset acts at the core reset synchronizer only while
+       ``axi_live`` is high, which it is only after the AXI domain's clocked
+       reset.
+     - ``check-reset-x-netlist`` on both gated netlists with every gate's
+       latch unknown, and ``check-reset-x-netlist-fault`` (a gate's test
+       enable left floating)
    * - T1
      - ``rst_n`` falls with cells in every queue and rises again.
      - reset

@@ -293,6 +293,7 @@ synchronous reset or none, because ASAP7 has no scan flop with an asynchronous r
    domain                             asserted by
    =================================  =========================================================
    core (``clk_core``)                ``rst_n`` low, ``pll_ready`` low, ``CTRL.SOFT_RESET`` = 1
+                                      while the AXI domain is live
    AXI (``clk_axi``)                  ``rst_n`` low, ``pll_ready`` low, ``rst_axi_n`` low
    divider flop                       ``rst_n`` low, ``pll_ready`` low
    reference (sequencer)              ``rst_n`` low
@@ -304,8 +305,11 @@ synchronous reset or none, because ASAP7 has no scan flop with an asynchronous r
 ``CTRL.SOFT_RESET`` holds the core reset synchronizer asynchronously. The AXI reset acts only
 on ``clk_axi``, which does not run before the PLL first locks, so the register is also cleared
 by ``rst_n``: a power-up value of 1 would otherwise hold the core in reset until ``clk_axi``
-runs, and ``in_ready`` would rise after ``axi_clk`` starts rather than before it. When
-``rst_n`` is released the AXI reset still holds the register's input at 0.
+runs, and ``in_ready`` would rise after ``axi_clk`` starts rather than before it. On the
+first ``clk_axi`` edges after the PLL locks, though, the AXI reset's own two stages and the
+slave still hold power-up values, and a write decoded from them can set the register. The
+core synchronizer therefore takes the soft reset only while ``axi_live`` is high, which it is
+once the AXI domain has taken a clocked reset (review row C5).
 
 The divider has a synchronizer of its own and does not take the soft reset. If
 it did, setting ``CTRL.SOFT_RESET`` would stop ``clk_axi`` before the write
@@ -549,6 +553,24 @@ ahead of the earlier trunk until the two trunks' mean arrivals at SS are within
 estimates). The SRAM clock pins join the tree one level above the leaves, which
 clocks them a little early and eases hold at their inputs.
 
+Clock gates
+-----------
+
+Synthesis turns every enable that four or more register bits share into an
+integrated clock gate (``ICGx4``) of at most 24 registers, one leaf cluster, so
+that no tree is needed behind a gate. In the port group that gives 480 gates over
+3,948 of its 4,597 register bits. The scan stage swaps each gate into the
+tree's SLVT flavour and drives its test enable from ``scan_en``, never from
+``test_mode``, because the bench's test-mode run holds ``test_mode`` high with
+``scan_en`` low and moves cells. The tree builder takes each gate's clock pin
+as a sink of the leaf level and balances the branches behind gates against the
+free registers, so a gated register sees one stage more, in the gate's place.
+Every later stage checks each clock sink against the gate that synthesis gave
+it. The trunk balance walks through gates, the SRAMs are tapped only from nets
+that clock buffers drive, and the port-register balance moves a gated
+register's gate, never the register. The top has no gates, because synthesis
+takes no enable behind the test clock multiplexers that every top clock passes.
+
 The registers on each interface's port paths are held within 25 ps of their own
 mean at SS and FF, which leaves room inside the sign-off port-skew bar. In the
 port group the routing stage moves registers that are farther than 10 ps from
@@ -557,12 +579,18 @@ pg-07). The divider flop generates a clock and is left out of the skew group.
 
 Hold is repaired in the clock tree, routing and ECO stages with the kit's delay
 cells (``HB1xp67`` to ``HB4xp67``), which are kept out of every other repair,
-and only ends under the stage's margin are padded (10 ps in the clock tree and
-routing stages, 5 ps in the ECO). With strong buffers alone the repair overshot
+and only ends under the stage's margin are padded. At the top that is 6 ps in
+the clock tree stage, 2 ps on global routes, where each added cell lands in the
+band's lowest rows, and 5 ps in the ECO on extracted wires. The port group pads
+to 6 ps in its clock tree and routing stages. Each register file's leaf hangs
+one level above its branch buffer, so that the file is clocked about one buffer
+delay before the egress registers that write it, and the scan chains of the port
+group are stitched again by clock leaf once its tree is built. With strong buffers alone the repair overshot
 the small hold need at the register file inputs many times over (run record
 "top-20 and top-21"), and a repair that also padded ends above the margin added
 6,739 delay cells in one ECO (run record "top-22 to top-24"). Top-24 has 4,694
-hold buffers, 4,298 of them delay cells.
+hold buffers and top-25 3,363, and the port group 2,825 in pg-07 and 995 in
+pg-08 (run record "pg-08 and top-25").
 
 .. table:: Clock arrival from ``u_pll/clk_out`` at SS, flat check of top-24
 
