@@ -1,7 +1,7 @@
 package louvar_pkg;
 
   // Sizing
-  localparam int CELLS = 48;
+  localparam int CELLS = 64;
   localparam int PORTS = 16;
   localparam int WORDS = 16;
   localparam int SLOT_BITS = $clog2(CELLS);
