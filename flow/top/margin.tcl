@@ -58,8 +58,13 @@ if {[info exists ::env(MARGIN_CUT)]} {
     # Routed
     # The router's gcell grid holds the tracks of every layer and gcell and their usage, which also
     # counts the tracks that blockages and the adjustment take.
-    set adjustment [expr {1.0 - (1.0 - $route_adjustment) * (1.0 - $cut / 100.0)}]
-    set_global_routing_layer_adjustment $signal_layers $adjustment
+    set adjustments [dict map {layer share} $route_adjustments {
+        expr {1.0 - (1.0 - $share) * (1.0 - $cut / 100.0)}
+    }]
+    dict for {layer share} $adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    set adjustment [tcl::mathfunc::max {*}[dict values $adjustments]]
     # The route is let finish with overflow, which the stage would stop on, so that it can be counted.
     set congestion_report $block_dir/reports/margin_${case}_congestion.rpt
     file delete -force $congestion_report
@@ -140,8 +145,10 @@ if {[info exists ::env(MARGIN_CUT)]} {
     # adjustment take. It is done for this case and for the stage's adjustment, whose free tracks
     # show how much of the cut the whole tracks of each gcell take up.
     suppress_message GRT 280
-    foreach {setting value} [list case $adjustment stage $route_adjustment] {
-        set_global_routing_layer_adjustment $signal_layers $value
+    foreach {setting value} [list case $adjustments stage $route_adjustments] {
+        dict for {layer share} $value {
+            set_global_routing_layer_adjustment $layer $share
+        }
         global_route -allow_congestion -skip_large_fanout_nets 0
         set grid [$block getGCellGrid]
         if {$grid eq "NULL"} {

@@ -130,7 +130,8 @@ foreach inst [$block getInsts] {
         lappend targets [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
     }
 }
-set worst [hold_in_rows $targets [band_rows $band_bottom $input_register_rows] $input_register_gap]
+set input_bottom [expr {$band_bottom + round($input_register_offset * [$block getDbUnitsPerMicron])}]
+set worst [hold_in_rows $targets [band_rows $input_bottom $input_register_rows] $input_register_gap]
 puts [format "place: %d crossbar input registers held above their partition pins, at most %.1f um away" \
     [llength $targets] [microns $worst]]
 

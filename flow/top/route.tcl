@@ -6,7 +6,9 @@ read_stage 5_cts
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_SL
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set hold_options {}
 flow_hook hold_options
 

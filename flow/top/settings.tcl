@@ -51,6 +51,10 @@ set place_density 0.5
 set input_register_rows 12
 # Free room on each side of every input register, for its hold buffers and its pins' wires
 set input_register_gap 1.35
+# The input registers start this far above the partitions' north edge. The lowest rows of the band
+# carry the east-west traffic of the south half and the vias down to the partitions' pins, and
+# with registers in them their global route had no track to spare once the repairs were in.
+set input_register_offset 1.08
 set select_register_rows 5
 set select_register_height 35.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
@@ -77,7 +81,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # Routed repair aims, on extracted wires
 set eco_setup_margin 10
 set eco_hold_margin 5
-set route_adjustment 0.25
+# Share of each layer's tracks that global routing leaves to detailed routing. The upper
+# horizontal layers keep less: their wires run long and straight through the band, and they reach
+# few pins. The tightest gcells of top-25's trials sat under the register files' pins, where the
+# register files' inputs and their delay cells meet the crossbar's east-west bus.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.25 M6 0.20 M7 0.25}
 
 # Finish
 # Each flavour's rows take fill of their own flavour.
