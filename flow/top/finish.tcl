@@ -2,6 +2,9 @@
 
 source $::env(FLOW_DIR)/top/setup.tcl
 
+# The ECO stage's name is not one that read_stage knows to follow the tree, so its reports were
+# timed on ideal clocks.
+set ::clock_tree_built 1
 read_stage 6_eco
 
 filler_placement $fill_cells
@@ -18,6 +21,13 @@ write_sdc $block_dir/7_final.sdc
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $block_dir/7_final.spef
+
+# The kit has one set of extraction rules, which the extractor takes as one process corner, so
+# each timing corner's SPEF is written from the same extraction.
+foreach corner $corners {
+    write_spef $block_dir/7_final_$corner.spef
+}
+
 foreach corner $corners {
     read_spef -corner $corner $block_dir/7_final.spef
 }
