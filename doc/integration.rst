@@ -414,8 +414,10 @@ Hand-off
      - the final Verilog netlists of both levels, after the top's ECO stage, and a
        black-box stub of ``louvar_sch`` with its ports only
    * - SPEF
-     - parasitics of each level, extracted with the kit's rules as sign-off extracts them.
-       The kit has one set of rules, so one file serves SS, TT and FF.
+     - parasitics of each level, extracted with the kit's rules as sign-off extracts them,
+       and the plane's parasitics with both levels joined (``louvar_sch_joined_ss.spef``,
+       ``_tt`` and ``_ff``). The kit has one set of rules, so every corner holds the same
+       extraction.
    * - SDC
      - constraints of each level for ``func`` and ``shift``, written by the timer from the
        final layout with every value resolved, so that they need only standard SDC commands
@@ -426,9 +428,17 @@ Hand-off
 
 To read the set back in a timer, read the kit's cell views, the memory and PLL views, the
 netlist of ``louvar_pg`` and then that of ``louvar_sch``, and link ``louvar_sch``, so that
-``u_pg0`` to ``u_pg3`` resolve to the port group's netlist. Then read the plane's SPEF at the
-top and the port group's SPEF once for each copy (``read_spef -path u_pg0`` and so on), and
-the stand-alone SDC of one mode. The SDC already sets propagated clocks.
+``u_pg0`` to ``u_pg3`` resolve to the port group's netlist. Then read the joined SPEF of the
+corner once at the top (``read_spef louvar_sch_joined_ss.spef``, without ``-path``) and the
+stand-alone SDC of one mode, which already sets propagated clocks. In the joined file every
+net that crosses a port group's boundary, the clock entry of each copy among them, is one
+network from its driver to its loads, joined at the port group pin, and the port group's own
+nets stand under the path of each copy. The timer must find a net's parasitics under its
+top-level name. OpenSTA's ``sta`` does, and the read-back below runs in it. OpenROAD 26Q2
+with ``link_design -hier`` does not, and leaves the boundary nets without parasitics whether
+it reads the joined file or each level's SPEF, which puts the clock at the port groups'
+registers 22 to 29 ps early. After reading, ``report_parasitic_annotation`` must find no
+driver that has loads without parasitics.
 
 ``make handoff-check`` does this for ``func`` and ``shift`` at SS and FF, in a fresh timer
 session for each, and compares the worst setup slack at SS and the worst hold slack at SS and
@@ -440,10 +450,3 @@ extraction reads about 9% less capacitance than the router's. The check also fai
 missing clock, an unclocked register, or an unconstrained endpoint that the project's own
 constraints do not leave unconstrained in the flat check as well. ``make handoff-check-fault``
 shows that constraints without ``clk_axi`` fail it.
-
-Note that OpenROAD, in which the read-back runs, leaves the nets that cross the port group
-boundary without parasitics when each level's SPEF is read with ``read_spef -path``. The
-read-back reports how many drivers are left unannotated. The router's flat timing joins the
-two levels' parts of each such net, and the clock arrivals under Clocks and port timing come
-from it. A timer that reads the set in the same way reads the clock at the port groups'
-registers early.

@@ -1,7 +1,7 @@
 # The project's own checks on the final databases of both levels
 
-.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-clocks joined-spef joined-spef-signoff check-slvt check-partitions check-reset-x check-scan check-vdda \
-        check-power-sources check-power-sources-fault
+.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-lock-fault check-clocks joined-spef joined-spef-signoff check-slvt check-partitions check-reset-x check-scan check-vdda \
+        check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault
 
 CHECKS_DIR := $(BUILD)/checks
 STA ?= sta
@@ -16,7 +16,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP) PG_DIR=$(PG) SDC_FILE=$(
 
 own-checks:
 	status=0; \
-	for check in check-flat check-flat-fault check-flat-unjoined-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
+	for check in check-flat check-flat-fault check-flat-unjoined-fault check-lock-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
 	    check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
@@ -62,7 +62,7 @@ check-flat: $(CHECK_FINAL)
 	  mode=$${session%:*}; corner=$${session#*:}; budgets=; test $$mode = func && budgets=budgets; \
 	  $(call flat_session,$(CHECKS_DIR)/flat_$${mode}_$${corner}.log,\
 	    $(CHECK_ENV) FLAT_SPEF=$(PARASITICS)/router_$$corner.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	    CHECKS="slack $$budgets") || status=1; \
+	    CHECKS="slack lock $$budgets") || status=1; \
 	  grep -h "^FIGURE\|^FAIL\|^FLAT\|^PATH\|^BUDGET" $(CHECKS_DIR)/flat_$${mode}_$${corner}.log.out; \
 	done; \
 	test $$status -eq 0 && echo "CHECK FLAT TIMING PASS" || { echo "CHECK FLAT TIMING FAIL"; exit 1; }
@@ -99,6 +99,18 @@ check-flat-unjoined-fault: $(PG)/7_final.v $(TOP)/7_final.v \
 	  grep -q "^FAIL [0-9]* drivers with loads outside their parasitics" $(UNJOINED)/flat_func_$${corner}.log.out || exit 1; \
 	done
 	echo "CHECK FLAT UNJOINED FAULT PASS: the flat check fails the unjoined parasitics at $(FLAT_CORNERS)"
+
+# The lock report must fail on constraints without the lock bound.
+check-lock-fault: $(CHECK_FINAL)
+	mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/clock_fault_sdc.py $(TOP_SDC) $(CHECKS_DIR)/cases/no_lock_bound.sdc --no-lock-bound
+	if $(call flat_session,$(CHECKS_DIR)/lock_fault.log,\
+	    $(CHECK_ENV) FLAT_SPEF=$(PARASITICS)/router_SS.spef SDC_FILE=$(CHECKS_DIR)/cases/no_lock_bound.sdc \
+	    CHECK_MODE=func CHECK_CORNER=SS CHECKS=lock); then \
+	  echo "lock report passed constraints without the lock bound"; exit 1; \
+	fi
+	grep -h "^FAIL lock" $(CHECKS_DIR)/lock_fault.log.out
+	echo "CHECK LOCK FAULT PASS: constraints without the lock bound fail"
 
 # Insertion delay, skew and port-register skew, in flat sessions of the functional mode
 check-clocks: $(CHECK_FINAL)

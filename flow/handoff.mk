@@ -15,26 +15,36 @@ HANDOFF_MEMORY_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PG_MACRO_LEF
 HANDOFF_MEMORY_LIBS := $(TOP_REGFILE_LIB) $(PG_MACRO_LIBS)
 PLL_VIEWS := louvar_pll.v louvar_pll_model.sv louvar_pll.lef louvar_pll_ss.lib louvar_pll_tt.lib louvar_pll_ff.lib
 
-# Sessions of the plane read both netlists and the partition's parasitics for each copy.
+# Sessions of the plane read both netlists and the plane's joined parasitics of each corner. SPEF
+# gives each corner with its file.
+HANDOFF_JOINED = $(HANDOFF)/louvar_sch_joined_$(call lower,$(1)).spef
+HANDOFF_SPEF_louvar_sch = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call HANDOFF_JOINED,$(corner)))
+HANDOFF_SPEF_louvar_pg = $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF)/louvar_pg.spef)
 # $(call handoff_level,DESIGN)
-handoff_level = HANDOFF_DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+handoff_level = HANDOFF_DESIGN=$(1) PLATFORM_DIR=$(PLATFORM_DIR) SPEF="$(HANDOFF_SPEF_$(1))" \
   $(if $(filter louvar_sch,$(1)),\
     NETLISTS="$(HANDOFF)/louvar_pg.v $(HANDOFF)/louvar_sch.v" \
-    SPEF=$(HANDOFF)/louvar_sch.spef SPEF_PG=$(HANDOFF)/louvar_pg.spef \
-    MACRO_LEFS="$(HANDOFF_MEMORY_LEFS) $(HANDOFF)/louvar_pll.lef" \
     MACRO_LIBS="$(HANDOFF_MEMORY_LIBS) $(HANDOFF)/louvar_pll_CORNER.lib",\
-    NETLISTS=$(HANDOFF)/louvar_pg.v SPEF=$(HANDOFF)/louvar_pg.spef \
-    MACRO_LEFS="$(PG_MACRO_LEFS)" MACRO_LIBS="$(PG_MACRO_LIBS)")
+    NETLISTS=$(HANDOFF)/louvar_pg.v MACRO_LIBS="$(PG_MACRO_LIBS)")
 
+# Layout sessions run in OpenROAD and timing sessions in OpenSTA's own timer, as the flat check
+# does.
 # $(call handoff_session,SCRIPT,LOG,ENVIRONMENT)
 handoff_session = mkdir -p $(dir $(2)) && \
   $(3) $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > $(2).out 2>&1 \
   || { tail -20 $(2); false; } && \
   $(TOOLS_DIR)/check_log.sh $(2)
 
+# $(call handoff_timing,SCRIPT,LOG,ENVIRONMENT)
+handoff_timing = mkdir -p $(dir $(2)) && \
+  $(3) $(STA) -threads $(THREADS) -no_splash -exit $(1) > $(2).out 2>&1 \
+  || { tail -20 $(2).out; false; } && \
+  { ! grep -E "^Warning (36[0-9]|471):" $(2).out || { echo "handoff: a constraint in $(2).out matches nothing"; false; }; }
+
 HANDOFF_FILES := \
   louvar_sch.gds louvar_pg.gds louvar_sch.lef louvar_pg.lef \
   louvar_sch.v louvar_pg.v louvar_sch_stub.v louvar_sch.spef louvar_pg.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(notdir $(call HANDOFF_JOINED,$(corner)))) \
   $(foreach level,louvar_sch louvar_pg,$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(call lower,$(corner)).lib)) \
   $(foreach level,louvar_sch louvar_pg,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
   $(PLL_VIEWS)
@@ -99,8 +109,19 @@ $(HANDOFF)/louvar_pg.spef: $(PG)/7_final.odb $(call digest,flow/handoff/extract.
 	$(call handoff_session,flow/handoff/extract.tcl,$(HANDOFF_WORK)/logs/extract_louvar_pg.log,\
 	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(PG_MACRO_LEFS)" HANDOFF_DEF=$(PG)/7_final.def HANDOFF_OUT=$@)
 
-HANDOFF_INPUTS_louvar_sch := $(addprefix $(HANDOFF)/,louvar_pg.v louvar_sch.v louvar_sch.spef louvar_pg.spef \
-  louvar_pll.lef louvar_pll_ss.lib louvar_pll_tt.lib louvar_pll_ff.lib)
+# Each level is extracted once, and its SPEF serves every corner. The plane's SPEF of each corner
+# joins the top's part and the partition's part of every boundary net at the partition pin, in
+# each copy.
+define handoff_joined
+$(call HANDOFF_JOINED,$(1)): $(HANDOFF)/louvar_sch.spef $(HANDOFF)/louvar_pg.spef $(call digest,scripts/join_spef.py)
+	$(PYTHON) scripts/join_spef.py --top $(HANDOFF)/louvar_sch.spef --partition $(HANDOFF)/louvar_pg.spef \
+	  --copies $(FLAT_COPIES) --corner $(1) --out $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_joined,$(corner))))
+
+HANDOFF_INPUTS_louvar_sch := $(addprefix $(HANDOFF)/,louvar_pg.v louvar_sch.v \
+  louvar_pll.lef louvar_pll_ss.lib louvar_pll_tt.lib louvar_pll_ff.lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_JOINED,$(corner)))
 HANDOFF_INPUTS_louvar_pg := $(addprefix $(HANDOFF)/,louvar_pg.v louvar_pg.spef)
 HANDOFF_SDC_louvar_sch := $(TOP_SDC)
 HANDOFF_SDC_louvar_pg := $(PG_SDC)
@@ -111,7 +132,7 @@ HANDOFF_SDC_louvar_pg := $(PG_SDC)
 define handoff_constraints
 $(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_INPUTS_$(1)) $(call digest,$(HANDOFF_SDC_$(1)) flow/handoff/load.tcl \
     flow/handoff/constraints.tcl scripts/handoff_sdc.py)
-	$$(call handoff_session,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/logs/constraints_$(1)_$(2).log,\
+	$$(call handoff_timing,flow/handoff/constraints.tcl,$(HANDOFF_WORK)/logs/constraints_$(1)_$(2).log,\
 	  $$(call handoff_level,$(1)) CORNERS="SS FF" \
 	  SDC_FILE=$(HANDOFF_SDC_$(1)) HANDOFF_MODE=$(2) HANDOFF_OUT=$(HANDOFF_WORK)/$(1)_$(2).written.sdc)
 	$(PYTHON) scripts/handoff_sdc.py $(HANDOFF_WORK)/$(1)_$(2).written.sdc $$@
@@ -126,7 +147,7 @@ $(foreach level,louvar_sch louvar_pg,$(foreach mode,$(HANDOFF_MODES),\
 # model would count an input's driving cell into each of its arcs.
 define handoff_liberty
 $(HANDOFF)/$(1)_$(call lower,$(2)).lib: $(HANDOFF)/$(1)_func.sdc $(call digest,flow/handoff/liberty.tcl)
-	$$(call handoff_session,flow/handoff/liberty.tcl,$(HANDOFF_WORK)/logs/liberty_$(1)_$(2).log,\
+	$$(call handoff_timing,flow/handoff/liberty.tcl,$(HANDOFF_WORK)/logs/liberty_$(1)_$(2).log,\
 	  $$(call handoff_level,$(1)) CORNERS=$(2) \
 	  SDC_FILE=$(HANDOFF_WORK)/$(1)_func.views.sdc HANDOFF_OUT=$$@)
 endef
@@ -155,9 +176,9 @@ READBACK_EXACT := $(HANDOFF_WORK)/readback_layout_spef
 
 # $(call handoff_readback,MODE,CORNER,FOLDER,PARASITICS)
 define handoff_readback
-$(3)/readback_$(1)_$(2).log.out: $(HANDOFF)/manifest.csv \
+$(3)/readback_$(1)_$(2).log.out: $(HANDOFF)/manifest.csv $(CHECK_FINAL) \
     $(call digest,flow/handoff/load.tcl flow/handoff/read_back.tcl)
-	-$$(call handoff_session,flow/handoff/read_back.tcl,$(3)/readback_$(1)_$(2).log,\
+	-$$(call handoff_timing,flow/handoff/read_back.tcl,$(3)/readback_$(1)_$(2).log,\
 	  $$(call handoff_level,louvar_sch) $(4) CORNERS=$(2) HANDOFF_FLAT_LOG=$(CHECKS_DIR)/flat_$(1)_$(2).log.out \
 	  SDC_FILE=$(HANDOFF)/louvar_sch_$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CLOCKS="$(HANDOFF_CLOCKS_$(1))")
 	grep -h "^READBACK\|^FIGURE" $$@
@@ -165,7 +186,7 @@ endef
 $(foreach session,$(HANDOFF_SESSIONS),\
   $(eval $(call handoff_readback,$(firstword $(subst :, ,$(session))),$(lastword $(subst :, ,$(session))),$(READBACK))) \
   $(eval $(call handoff_readback,$(firstword $(subst :, ,$(session))),$(lastword $(subst :, ,$(session))),$(READBACK_EXACT),\
-    SPEF=$(TOP)/7_final.spef SPEF_PG=$(PG)/7_final.spef)))
+    SPEF="$(foreach corner,$(FLAT_CORNERS),$(corner) $(PARASITICS)/router_$(corner).spef)")))
 
 # The flat check's figures are compared whether or not its slack passes.
 handoff-flat:
@@ -188,7 +209,7 @@ handoff-check-fault: $(HANDOFF)/manifest.csv
 	mkdir -p $(READBACK)/fault
 	$(PYTHON) tests/cases/handoff_clock_fault.py $(HANDOFF)/louvar_sch_func.sdc $(READBACK)/fault/no_clk_axi.sdc \
 	  --clock clk_axi
-	if $(call handoff_session,flow/handoff/read_back.tcl,$(READBACK)/fault/readback.log,\
+	if $(call handoff_timing,flow/handoff/read_back.tcl,$(READBACK)/fault/readback.log,\
 	    $(call handoff_level,louvar_sch) CORNERS=SS \
 	    SDC_FILE=$(READBACK)/fault/no_clk_axi.sdc HANDOFF_MODE=func HANDOFF_CLOCKS="$(HANDOFF_CLOCKS_func)"); then \
 	  echo "read-back passed constraints without clk_axi"; exit 1; \

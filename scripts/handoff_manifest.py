@@ -50,7 +50,12 @@ for name in args.files:
         rows.append([name, "louvar_pll", "committed view", "", git("log", "-1", "--format=%h", "--", source), checksum])
         continue
     level = "louvar_pg" if name.startswith("louvar_pg") else "louvar_sch"
-    stage = "handoff, ports of 7_final.v" if name.endswith("_stub.v") else STAGES[path.suffix]
+    if name.endswith("_stub.v"):
+        stage = "handoff, ports of 7_final.v"
+    elif "_joined_" in name:
+        stage = "handoff, louvar_sch.spef and louvar_pg.spef joined at each copy's pins by join_spef.py"
+    else:
+        stage = STAGES[path.suffix]
     if level not in runs:
         sys.exit(f"handoff_manifest: the runs table has no run of {level}")
     rows.append([name, level, stage, runs[level], commit, checksum])

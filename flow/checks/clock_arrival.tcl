@@ -31,6 +31,25 @@ proc spread {values} {
 set divider [get_cells -quiet u_ctrl.u_clocks.clk_axi_div*]
 puts "note: the clk_axi divider flop ([llength $divider] cell) is clock generation and is left out of the sinks and the skew group"
 
+# Arrival at each copy's registers
+set core_arrivals [sink_arrivals clk_core]
+foreach copy $copies {
+    set values {}
+    dict for {name arrival} $core_arrivals {
+        if {[string match $copy/* $name]} { lappend values $arrival }
+    }
+    if {![llength $values]} {
+        puts "FAIL $copy has no clk_core register"
+        incr failures
+        continue
+    }
+    lassign [spread $values] early late
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "FIGURE clock_arrival_min_%s_%s_ps %.1f" $copy $corner $early]
+    puts [format "FIGURE clock_arrival_mean_%s_%s_ps %.1f" $copy $corner $mean]
+    puts [format "FIGURE clock_arrival_max_%s_%s_ps %.1f" $copy $corner $late]
+}
+
 if {$corner eq "SS"} {
 
     # Insertion delay from u_pll/clk_out
@@ -93,15 +112,28 @@ if {$corner eq "SS"} {
     }
 
     # Each level within its share of the insertion delay
-    set core_arrivals [sink_arrivals clk_core]
+    # The timer keeps no arrival on a hierarchical pin, so each copy's clock entry is read at the
+    # cells that its clk port drives, a wire inside the port.
     foreach copy $copies {
-        set pin_arrival [get_property [get_pins $copy/clk] arrival_max_rise]
+        set entry {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $copy/clk]] {
+            if {[get_property $pin is_hierarchical]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} { lappend entry $arrival }
+        }
+        if {![llength $entry]} {
+            puts "FAIL no clock arrival at the cells behind $copy/clk"
+            incr failures
+            continue
+        }
+        set pin_arrival [tcl::mathfunc::min {*}$entry]
         set inside {}
         dict for {name arrival} $core_arrivals {
             if {[string match $copy/* $name]} { lappend inside [expr {$arrival - $pin_arrival}] }
         }
         lassign [spread $inside] inside_early inside_late
-        puts [format "  %s/clk at %.1f ps, sinks %.1f to %.1f ps after it" $copy $pin_arrival $inside_early $inside_late]
+        puts [format "  %s/clk at %.1f ps behind the pin, sinks %.1f to %.1f ps after it" \
+            $copy $pin_arrival $inside_early $inside_late]
         if {$pin_arrival > $top_share} {
             puts [format "FAIL %s/clk at %.1f ps, over the top's share of %.0f ps" $copy $pin_arrival $top_share]
             incr failures

@@ -8,20 +8,12 @@ set corner $::env(CHECK_CORNER)
 set checks $::env(CHECKS)
 set copies {u_pg0 u_pg1 u_pg2 u_pg3}
 
-foreach file [list $pg_dir/7_final.v $pg_dir/7_final.spef $top_dir/7_final.v $top_dir/7_final.spef $::env(SDC_FILE)] {
+set spef $::env(FLAT_SPEF)
+foreach file [list $pg_dir/7_final.v $top_dir/7_final.v $spef $::env(SDC_FILE)] {
     if {![file readable $file]} {
         puts "FLAT ERROR: $file is missing"
         exit 2
     }
-}
-
-# Physical views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
 }
 
 # Timing views of one corner
@@ -39,10 +31,10 @@ foreach lib $::env(MACRO_LIBS) {
 
 # Netlists and parasitics
 # The partition's netlist is read first, so that each of the four instances resolves to it and
-# not to a black box.
+# not to a black box. Fill, decap and tap cells have no timing view and stay black boxes.
 read_verilog $pg_dir/7_final.v
 read_verilog $top_dir/7_final.v
-link_design -hier louvar_sch
+link_design louvar_sch
 
 # Each copy must hold the partition's cells, not a black box.
 foreach copy $copies {
@@ -52,10 +44,10 @@ foreach copy $copies {
         exit 2
     }
 }
-read_spef $top_dir/7_final.spef
-foreach copy $copies {
-    read_spef -path $copy $pg_dir/7_final.spef
-}
+
+# One SPEF of the plane, in which each net that crosses a copy's boundary is one network from
+# its driver to its loads.
+read_spef $spef
 
 # Constraints of the mode, behind the built tree
 set ::env(SIGNOFF_MODE) $mode
@@ -65,6 +57,48 @@ set_propagated_clock [all_clocks]
 
 set failures 0
 set session "${mode}_$corner"
+
+# Drivers without parasitics
+# A driver whose net reaches no load (an unused carry output, a spare tie cell) has no wire in
+# either level's extraction, so it is counted apart.
+with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+set unannotated {}
+set partial {}
+set unloaded 0
+set list ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+        set list unannotated
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+        set list partial
+    } elseif {$list eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {![llength $net] || ![llength [sta::net_load_pins $net]]} {
+            incr unloaded
+        } else {
+            lappend unannotated $name
+        }
+    } elseif {$list eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+        lappend partial $name
+    }
+}
+if {$list ne "partial"} {
+    puts "FLAT ERROR: no parasitic annotation report in $session"
+    exit 2
+}
+puts "FIGURE flat_unannotated_$session [llength $unannotated]"
+puts "FIGURE flat_partially_annotated_$session [llength $partial]"
+puts "note: $unloaded drivers reach no load and have no parasitics"
+if {[llength $unannotated]} {
+    puts "FAIL [llength $unannotated] drivers without parasitics in $session, such as [lrange $unannotated 0 4]"
+    incr failures
+}
+if {[llength $partial]} {
+    puts "FAIL [llength $partial] drivers with loads outside their parasitics in $session, such as [lrange $partial 0 4]"
+    incr failures
+}
 
 # Endpoints that the constraints leave unconstrained, listed for the hand-off read-back, which
 # must find no others
@@ -80,6 +114,9 @@ foreach line [split $unconstrained_report "\n"] {
 }
 puts "FIGURE flat_unconstrained_$session $unconstrained"
 
+if {"lock" in $checks} {
+    source [file dirname [info script]]/lock_bound.tcl
+}
 if {"slack" in $checks} {
     source [file dirname [info script]]/flat_slack.tcl
 }

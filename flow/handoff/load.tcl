@@ -5,9 +5,15 @@ set design $::env(HANDOFF_DESIGN)
 set corners $::env(CORNERS)
 set copies {u_pg0 u_pg1 u_pg2 u_pg3}
 
-set inputs [concat $::env(NETLISTS) $::env(SPEF)]
-if {[info exists ::env(SPEF_PG)]} {
-    lappend inputs $::env(SPEF_PG)
+# SPEF holds the parasitics of each corner, as a corner and a file name in turn.
+set spef $::env(SPEF)
+set inputs $::env(NETLISTS)
+foreach corner $corners {
+    if {![dict exists $spef $corner]} {
+        puts "HANDOFF ERROR: no parasitics of corner $corner in SPEF"
+        exit 2
+    }
+    lappend inputs [dict get $spef $corner]
 }
 foreach file $inputs {
     if {![file readable $file]} {
@@ -32,15 +38,6 @@ proc corner_libs {corner} {
     return $libs
 }
 
-# Physical views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-
 # Timing views
 # A session of one corner reads them without a corner name, as the flat check does, so that both
 # time the same way.
@@ -62,7 +59,7 @@ if {[llength $corners] > 1} {
 foreach netlist $::env(NETLISTS) {
     read_verilog $netlist
 }
-link_design -hier $design
+link_design $design
 
 if {$design eq "louvar_sch"} {
     foreach copy $copies {
@@ -75,19 +72,11 @@ if {$design eq "louvar_sch"} {
 }
 
 # Parasitics
-# The kit has one set of extraction rules, so every corner reads the same SPEF.
-proc read_parasitics {args} {
-    if {[llength $::corners] > 1} {
-        foreach corner $::corners {
-            read_spef -corner $corner {*}$args
-        }
-    } else {
-        read_spef {*}$args
+# The plane reads one SPEF a corner in which each boundary net is joined across the partition pin.
+if {[llength $corners] > 1} {
+    foreach corner $corners {
+        read_spef -corner $corner [dict get $spef $corner]
     }
-}
-read_parasitics $::env(SPEF)
-if {[info exists ::env(SPEF_PG)]} {
-    foreach copy $copies {
-        read_parasitics -path $copy $::env(SPEF_PG)
-    }
+} else {
+    read_spef [dict get $spef $corners]
 }

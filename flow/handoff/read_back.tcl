@@ -103,14 +103,36 @@ dict for {kind count} $counts {
 puts [format "FIGURE readback_clocks_%s %d" $session [llength $clocks]]
 
 # Parasitics
+# A driver whose net reaches no load has no wire in either level's extraction and is not counted.
 with_output_to_variable report {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+set unannotated {}
+set partial {}
+set list ""
+foreach line [split $report "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+        set list unannotated
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+        set list partial
+    } elseif {$list ne "" && [regexp {^ (\S+)$} $line -> name]} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$list eq "partial" || ([llength $net] && [llength [sta::net_load_pins $net]])} {
+            lappend $list $name
+        }
+    }
+}
+if {$list ne "partial"} {
     puts "READBACK ERROR: no parasitic annotation report in $session"
     exit 2
 }
-puts [format "FIGURE readback_unannotated_%s %d" $session $unannotated]
+puts [format "FIGURE readback_unannotated_%s %d" $session [llength $unannotated]]
+puts [format "FIGURE readback_partially_annotated_%s %d" $session [llength $partial]]
+if {[llength $unannotated] || [llength $partial]} {
+    puts "READBACK FAIL: [llength $unannotated] drivers without parasitics and [llength $partial] with loads\
+        outside them in $session, such as [lrange [concat $unannotated $partial] 0 4]"
+    incr failures
+}
 
 # Worst slack
 foreach kind {max min} check {setup hold} {

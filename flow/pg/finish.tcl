@@ -21,6 +21,13 @@ write_sdc $block_dir/7_final.sdc
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $block_dir/7_final.spef
+
+# The kit has one set of extraction rules, which the extractor takes as one process corner, so
+# each timing corner's SPEF is written from the same extraction.
+foreach corner $corners {
+    write_spef $block_dir/7_final_$corner.spef
+}
+
 read_spef $block_dir/7_final.spef
 drt::check_drc -output_file $block_dir/reports/7_drc.rpt
 report_clock_latency -digits 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of the top's constraints with a faster core clock or a late PLL output, for the flat checks."""
+"""Writes a copy of the top's constraints with a faster core clock, a late PLL output or no lock bound, for the flat checks."""
 import argparse
 
 parser = argparse.ArgumentParser()
@@ -7,6 +7,7 @@ parser.add_argument("sdc")
 parser.add_argument("out")
 parser.add_argument("--period", type=float, help="clk_core period in ps")
 parser.add_argument("--late", type=float, help="source latency added to clk_core and clk_axi, in ps")
+parser.add_argument("--no-lock-bound", action="store_true", help="drop the bound on u_pll/lock")
 args = parser.parse_args()
 
 text = open(args.sdc).read()
@@ -16,4 +17,9 @@ if args.period:
     text = text.replace(line, line.replace("1176", f"{args.period:g}"))
 if args.late:
     text += f"\nif {{$mode eq \"func\"}} {{\n    set_clock_latency -source {args.late:g} [get_clocks {{clk_core clk_axi}}]\n}}\n"
+if args.no_lock_bound:
+    lines = text.splitlines(keepends=True)
+    kept = [line for line in lines if "u_pll/lock" not in line]
+    assert len(lines) - len(kept) == 4, "the lock bound has changed; update this case"
+    text = "".join(kept)
 open(args.out, "w").write(text)
