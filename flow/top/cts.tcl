@@ -32,8 +32,8 @@ $divider_clock connect [sta::sta_to_db_net $root_net]
 # The tree puts each register file clock pin on a leaf of its own, hung on the branch that also
 # clocks the egress registers writing the file, so the file's 50 ps hold sees those registers'
 # clock plus a few picoseconds, and nearly every input needed hold cells. Each such leaf is hung
-# one level higher, above its branch buffer, so that the file is clocked about one buffer delay
-# ahead of the registers that write it.
+# register_file_lift levels higher, above its branch buffers, so that the file is clocked about
+# that many buffer delays ahead of the registers that write it.
 set moved 0
 foreach file [instances_of $register_file_master] {
     set leaves {}
@@ -51,16 +51,20 @@ foreach file [instances_of $register_file_master] {
             }
         }
         set leaf_input [$leaf_cell findITerm A]
-        set branch [[[$leaf_input getNet] getFirstOutput] getInst]
-        if {![string match BUF* [[$branch getMaster] getName]]} {
-            error "cts: [$leaf_cell getName] hangs on [$branch getName], which is no clock buffer"
+        set net [$leaf_input getNet]
+        for {set level 0} {$level < $register_file_lift} {incr level} {
+            set branch [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$branch getMaster] getName]]} {
+                error "cts: [$leaf_cell getName] hangs below [$branch getName], which is no clock buffer"
+            }
+            set net [[$branch findITerm A] getNet]
         }
         $leaf_input disconnect
-        $leaf_input connect [[$branch findITerm A] getNet]
+        $leaf_input connect $net
         incr moved
     }
 }
-puts "cts: $moved register file leaves hung one level higher"
+puts "cts: $moved register file leaves hung $register_file_lift levels higher"
 
 # Divider path flavour
 # clk_axi passes the divider flop, an inverter and the mux gate. In the regular flavour these slow

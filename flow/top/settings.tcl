@@ -66,13 +66,15 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_axi_lead 24
 set clock_max_skew 25
+# Levels of the tree by which each register file's leaf is hung higher than the tree builder put it
+set register_file_lift 2
 
 # Routing
 set route_top_layer M7
 # Only ends under the margin are padded, and only up to it. The router's hold aim already holds
 # what switching neighbours take, and the routed repair pads what extraction finds under its own
 # margin, so this margin only has to keep that repair small.
-set hold_margin 6
+set hold_margin 3
 # On global routes only real misses are padded. Each cell added there lands in the band's lowest
 # rows, whose global route had no track to spare once the repairs were in, and the routed repair
 # pads the rest on extracted wires.
