@@ -1,6 +1,6 @@
 # The project's own checks on the final databases of both levels
 
-.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-lock-fault check-clocks joined-spef joined-spef-signoff check-slvt check-partitions check-reset-x check-scan check-vdda \
+.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-lock-fault check-gates-fault check-clocks joined-spef joined-spef-signoff check-slvt check-partitions check-reset-x check-scan check-vdda \
         check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault
 
 CHECKS_DIR := $(BUILD)/checks
@@ -16,7 +16,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP) PG_DIR=$(PG) SDC_FILE=$(
 
 own-checks:
 	status=0; \
-	for check in check-flat check-flat-fault check-flat-unjoined-fault check-lock-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
+	for check in check-flat check-flat-fault check-flat-unjoined-fault check-lock-fault check-gates-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
 	    check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
@@ -62,7 +62,7 @@ check-flat: $(CHECK_FINAL)
 	  mode=$${session%:*}; corner=$${session#*:}; budgets=; test $$mode = func && budgets=budgets; \
 	  $(call flat_session,$(CHECKS_DIR)/flat_$${mode}_$${corner}.log,\
 	    $(CHECK_ENV) FLAT_SPEF=$(PARASITICS)/router_$$corner.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	    CHECKS="slack lock $$budgets") || status=1; \
+	    CHECKS="slack lock gates $$budgets") || status=1; \
 	  grep -h "^FIGURE\|^FAIL\|^FLAT\|^PATH\|^BUDGET" $(CHECKS_DIR)/flat_$${mode}_$${corner}.log.out; \
 	done; \
 	test $$status -eq 0 && echo "CHECK FLAT TIMING PASS" || { echo "CHECK FLAT TIMING FAIL"; exit 1; }
@@ -111,6 +111,18 @@ check-lock-fault: $(CHECK_FINAL)
 	fi
 	grep -h "^FAIL lock" $(CHECKS_DIR)/lock_fault.log.out
 	echo "CHECK LOCK FAULT PASS: constraints without the lock bound fail"
+
+# The gate report must fail on constraints with an 850 ps core clock, which the gates' enables miss.
+check-gates-fault: $(CHECK_FINAL)
+	mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/clock_fault_sdc.py $(TOP_SDC) $(CHECKS_DIR)/cases/gate_clock.sdc --period 850
+	if $(call flat_session,$(CHECKS_DIR)/gates_fault.log,\
+	    $(CHECK_ENV) FLAT_SPEF=$(PARASITICS)/router_SS.spef SDC_FILE=$(CHECKS_DIR)/cases/gate_clock.sdc \
+	    CHECK_MODE=func CHECK_CORNER=SS CHECKS=gates); then \
+	  echo "gate report passed an 850 ps core clock"; exit 1; \
+	fi
+	grep -h "^FAIL gate setup" $(CHECKS_DIR)/gates_fault.log.out
+	echo "CHECK GATES FAULT PASS: the gates' enables fail an 850 ps core clock"
 
 # Insertion delay, skew and port-register skew, in flat sessions of the functional mode
 check-clocks: $(CHECK_FINAL)

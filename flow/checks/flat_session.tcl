@@ -114,6 +114,9 @@ foreach line [split $unconstrained_report "\n"] {
 }
 puts "FIGURE flat_unconstrained_$session $unconstrained"
 
+if {"gates" in $checks} {
+    source [file dirname [info script]]/gate_checks.tcl
+}
 if {"lock" in $checks} {
     source [file dirname [info script]]/lock_bound.tcl
 }
