@@ -579,18 +579,18 @@ pg-07). The divider flop generates a clock and is left out of the skew group.
 
 Hold is repaired in the clock tree, routing and ECO stages with the kit's delay
 cells (``HB1xp67`` to ``HB4xp67``), which are kept out of every other repair,
-and only ends under the stage's margin are padded. At the top that is 6 ps in
+and only ends under the stage's margin are padded. At the top that is 3 ps in
 the clock tree stage, 2 ps on global routes, where each added cell lands in the
 band's lowest rows, and 5 ps in the ECO on extracted wires. The port group pads
 to 6 ps in its clock tree and routing stages. Each register file's leaf hangs
-one level above its branch buffer, so that the file is clocked about one buffer
-delay before the egress registers that write it, and the scan chains of the port
-group are stitched again by clock leaf once its tree is built. With strong buffers alone the repair overshot
+two levels above its branch buffers, so that the file is clocked about two
+buffer delays before the egress registers that write it, and the scan chains of
+the port group are stitched again by clock leaf once its tree is built. With strong buffers alone the repair overshot
 the small hold need at the register file inputs many times over (run record
 "top-20 and top-21"), and a repair that also padded ends above the margin added
 6,739 delay cells in one ECO (run record "top-22 to top-24"). Top-24 has 4,694
-hold buffers and top-25 3,363, and the port group 2,825 in pg-07 and 995 in
-pg-08 (run record "pg-08 and top-25").
+hold buffers and top-28 2,221, and the port group 2,825 in pg-07 and 1,151 in
+pg-09 (run record "pg-08, pg-09 and top-25 to top-28").
 
 .. table:: Clock arrival from ``u_pll/clk_out`` at SS, flat check of top-24
 

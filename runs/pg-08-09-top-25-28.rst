@@ -1,11 +1,14 @@
-pg-08 and top-25: clock gates in the port group, hold at its causes
-=====================================================================
+pg-08, pg-09 and top-25 to top-28: clock gates in the port group, hold at its causes
+=====================================================================================
 
 Both levels were built again from synthesis with the clock gates of release 1.2 and the fixes
-of the hold groups below, in the project's build folder at four threads. pg-08 is the port
-group at commit ``31a3426`` (outline, leaf-ordered chains), and top-25 is the top at commit
-``518d1c0`` on pg-08's views. Each had a whole sign-off run of its own (not with
-``--record``), whose figures are given here. They are trial runs, not the release run.
+of the hold groups below, in the project's build folder at four threads. pg-08 is the gated
+port group at ``CELLS`` = 48 (commit ``31a3426``), pg-09 the same at ``CELLS`` = 64 (commit
+``9ebcb74``). top-25 is the top on pg-08's views (commit ``518d1c0``), and top-26 to top-28 are
+the top on pg-09's views with the routing and hold changes below (commits ``033686a`` to
+``6ec0328``). pg-08 and top-25 each had a whole sign-off run of their own (without
+``--record``), top-28 a sign-off run of its slack, clocks, electrical and constrained checks;
+the release run (run record "Release 1.2") rebuilt pg-09 and top-28.
 
 Clock gates
 -----------
@@ -39,82 +42,104 @@ does).
 Hold buffers
 ------------
 
-The port group's hold buffers fell from 2,825 to 995. Three changes did it, each for a cause
-that its run showed. The partition's hold repair padded every end that missed the 10 ps margin
-by default, where the top pads only the ends under the margin (-hold_missed_only): the gated
-netlist had 1,537 ends that met hold and missed only the margin. The margin itself fell to
-6 ps, since the router's sign-off aim already holds what switching neighbours take and the
-flat check now reads joined parasitics. The SRAMs' inputs (50 ps hold in a typical-only view)
-took two to four buffers each, and now take the kit's delay cells, as the top's register files
-do. The chains are stitched again by clock leaf after the tree is built (run record
-"scan-order"), which cut the shift links from 420 buffers to 93.
+The port group's hold buffers fell from 2,825 to 995 in pg-08. Three changes did it, each for a
+cause that its run showed. The partition's hold repair padded every end that missed the 10 ps
+margin by default, where the top pads only the ends under the margin (``-hold_missed_only``):
+the gated netlist had 1,537 ends that met hold and missed only the margin. The margin itself
+fell to 6 ps, since the router's sign-off aim already holds what switching neighbours take and
+the flat check now reads joined parasitics. The SRAMs' inputs (50 ps hold in a typical-only
+view) took two to four buffers each, and now take the kit's delay cells, as the top's register
+files do. The chains are stitched again by clock leaf after the tree is built (run record
+"scan-order"), which cut the shift links from 420 buffers to 93. At ``CELLS`` = 64 (pg-09) the
+larger queues add 156.
 
-==================  ========  ========
-Group (FF)          pg-07     pg-08
-==================  ========  ========
-SRAM inputs         1,689     656
-ingress inputs      538       208
-scan links          420       93
-north inputs        76        34
-reset and scan_en   50        4
-register to reg.    52        0
-total               2,825     995
-==================  ========  ========
+==================  ========  ========  ========
+Group (FF)          pg-07     pg-08     pg-09
+==================  ========  ========  ========
+SRAM inputs         1,689     656       725
+ingress inputs      538       208       252
+scan links          420       93        108
+north inputs        76        34        35
+reset and scan_en   50        4         5
+register to reg.    52        0         26
+total               2,825     995       1,151
+==================  ========  ========  ========
 
-At the top, the register files' inputs took 2,893 buffers in top-24. The split of their
-clock (run record "regfile-hold") showed little real skew: the tree stage padded them on
-placement estimates that read these paths about 20 ps worse than extraction. Each register
-file's leaf now hangs one level higher, above its branch buffer, and the tree stage pads to
-6 ps instead of 10. The routing stage pads only real misses on global routes (2 ps), because
-every cell added there lands in the band's lowest rows, and the routed repair pads what
-extraction finds under 5 ps. Ordering the top's chains by leaf saved only 36 buffers in a
-trial and overflowed the first global route, so the top keeps its placement-band chains.
+At the top, the register files' inputs took 2,893 buffers in top-24. The split of their clock
+(run record "regfile-hold") showed little real skew: the tree stage padded them on placement
+estimates that read these paths about 20 ps worse than extraction. In top-25 and top-26 each
+register file's leaf hung one level higher, above its branch buffer, and in top-27 two levels
+higher, so that the file is clocked about two buffer delays before the egress registers that
+write it. The tree stage pads to 6 ps in top-25 to top-27 and to 3 ps in top-28; the routing
+stage pads only real misses on global routes (2 ps), because every cell added there lands in
+the band's lowest rows; the routed repair pads what extraction finds under 5 ps (144 cells in
+top-28). Ordering the top's chains by leaf saved only 36 buffers in a trial and overflowed the
+first global route, so the top keeps its placement-band chains.
 
-=====================  ========  ========
-Group (FF)             top-24    top-25
-=====================  ========  ========
-register files         2,893     1,631
-scan                   691       240
-link ports             556       667
-partition to top       243       540
-crossings              163       147
-AXI inputs             95        92
-other                  53        46
-total                  4,694     3,363
-=====================  ========  ========
+=====================  ========  ========  ========  ========  ========
+Group (FF)             top-24    top-25    top-26    top-27    top-28
+=====================  ========  ========  ========  ========  ========
+register files         2,893     1,631     1,528     732       652
+partition to top       243       540       383       700       614
+link ports             556       667       473       535       445
+scan                   691       240       315       277       223
+crossings              163       147       144       125       124
+AXI inputs             95        92        93        102       91
+other                  53        46        72        84        72
+total                  4,694     3,363     3,008     2,555     2,221
+=====================  ========  ========  ========  ========  ========
 
-The specification's bar for this release is 2,500 at the top, so top-25 misses it by 863.
-The partition-to-top group doubled: the gated partition's clock arrives up to 19 ps later at
-its latest registers (latency 102 to 226 ps at SS, 89 to 207 ps in pg-07), and the top's
-paths into its ports pay for the spread.
+The partition-to-top group grew with the gated partition: its clock reaches its latest
+registers up to 19 ps later (latency 102 to 226 ps at SS in pg-08, 89 to 207 ps in pg-07), and
+with the register files two levels higher the top's own registers are clocked a little later,
+so the paths from the partitions' outputs need more delay.
 
 Routing margin
 --------------
 
-``make margin-top`` on top-25's tree database: no overflow as the stage runs and with every
-layer's capacity cut by 5%, and 5 edges one track over at 10% (top-24: 0, 0 and 4). The band's
-busiest layer is M6 at 67.6% of its free tracks (67.4%). The first trials of this top, with the
-10 ps margin of top-24 and with the register files on their own leaves, overflowed after the
-repairs (1 to 8 gcells one track over, all in the band's lowest rows); top-25 routed without
-overflow at the first route and after repair, and detailed routing ended with no violation.
+With pg-09's views the routing stage stopped on its global route after repair in five trials
+between top-25 and top-26 (tree-stage margins of 0, 6 and 10 ps, the register files one level
+higher or not, a second incremental pass), each time with one to eight gcell edges one track
+over, all with free tracks: in the band's lowest rows above ``u_pg2`` and ``u_pg3``, and under
+the register files' pins at x = 304 to 314 um. Starting the input registers four rows (1.08 um)
+above the partitions' north edge cleared the lowest rows, and a reserve of 20% in place of 25%
+on M4 and M6, whose wires run long and straight through the band and reach few pins, cleared
+the gcells under the register files. top-26 to top-28 routed without overflow at the first
+route and after repair, and detailed routing ended with no violation.
+
+``make margin-top`` on the tree databases, each layer's capacity cut from its own reserve:
+
+==============================  ========  ========  ========
+Figure                          top-24    top-25    top-26
+==============================  ========  ========  ========
+overflow, as the stage runs     0         0         0
+overflow, 5% cut                0         0         0
+overflow, 10% cut (edges)       4         5         1
+band's busiest layer, peak      67.4%     67.6%     61.9%
+==============================  ========  ========  ========
 
 Power
 -----
 
-Sign-off's power check at TT with the workload, louvar_pg:
+Sign-off's power check at TT with the workload (trial runs; the release run's figures are in
+run record "Release 1.2"):
 
-=====================  ========  ========
-Share (mW)             pg-07     pg-08
-=====================  ========  ========
-total                  25.46     22.37
-internal               11.24     8.65
-switching              1.70      1.18
-leakage                0.52      0.54
-clock                  1.49      1.38
-sequential             3.71      1.15
-combinational          0.94      0.52
-macro                  19.32     19.32
-=====================  ========  ========
+=====================  ========  ========  ========  ========
+Share (mW)             pg-07     pg-08     top-24    top-25
+=====================  ========  ========  ========  ========
+total                  25.46     22.37     210.90    198.43
+internal               11.24     8.65      61.70     61.69
+switching              1.70      1.18      5.26      5.18
+leakage                0.52      0.54      2.09      2.09
+clock                  1.49      1.38      2.38      2.35
+sequential             3.71      1.15      4.56      4.55
+combinational          0.94      0.52      5.67      5.63
+macro                  19.32     19.32     198.29    185.90
+=====================  ========  ========  ========  ========
+
+The top's macro share holds its four partitions' own runs. The plane's clock and register
+power (the partition's clock and sequential shares four times, and the top's) fell from
+27.75 mW to 17.02 mW with pg-08 and top-25, 38.7% less.
 
 Soft reset at power-up
 ----------------------
@@ -130,4 +155,6 @@ and fails with one gate's test enable left floating.
 Not checked
 -----------
 
-The release run from a fresh clone was not made, so neither layout is recorded as a release.
+top-25's own sign-off failed its level check, because the partition was rebuilt at
+``CELLS`` = 64 while that run was going on; its other 28 checks passed. top-26 and top-27 had
+no sign-off run.
