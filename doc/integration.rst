@@ -207,6 +207,13 @@ the stand-alone constraints of the hand-off give as input and output delays agai
 reference pin. A chip-level timing run should therefore read the netlists, parasitics and
 constraints of the hand-off rather than time the block from its Liberty alone.
 
+The PLL's ``lock`` output is asynchronous, and its view has no arc to it. The constraints bound
+the wire from ``u_pll/lock`` to the first stages of its two synchronizers at 1,176 ps in both
+modes and cut hold there. A timer lists those two first stages as unconstrained endpoints,
+because no clocked path reaches them, yet it times the bound as a path without a clock: the
+flat check reports its slack at both first stages (about 1,070 ps at SS). Besides them, only
+the forwarded clocks ``link_clk`` and ``axi_clk`` are unconstrained in ``func``.
+
 Reset and PLL programming
 =========================
 
@@ -226,7 +233,7 @@ A normal start:
    and AXI domains. ``axi_clk`` is stopped low during this time.
 #. The AXI master's first transaction is accepted in the first cycle in which
    ``axi_awready`` or ``axi_arready`` is high.
-#. When ``in_ready`` rises, each ingress link layer receives 48 ``in_credit`` pulses (one for
+#. When ``in_ready`` rises, each ingress link layer receives 64 ``in_credit`` pulses (one for
    each ``CELLS`` slot), one a cycle. It may send a cell against the first of them.
 #. When ``eg_ready`` rises, each egress link layer gives its free buffers as ``eg_credit``
    pulses, since the egress credit counters start at zero.
@@ -234,7 +241,10 @@ A normal start:
 ``CTRL.SOFT_RESET`` is cleared by ``rst_n`` as well as by the AXI reset, so that no power-up
 value can hold the core in reset until ``axi_clk`` runs. Release 1.0 lacked that clear: when the
 register powered up at 1, ``axi_clk`` started a few cycles before ``in_ready`` rose rather than
-six cycles after.
+six cycles after. From release 1.2 the register acts on the core only once the AXI domain has
+taken its clocked reset. Before that, on the first ``clk_axi`` edges after the PLL locks, the
+AXI slave still holds its power-up state, and in release 1.1 a write decoded from it could
+reset the core again just after ``in_ready`` had risen.
 
 To run the PLL at another setting, write the setting to ``PLL_CFG`` (0x080), then write 1 to
 ``PLL_CMD`` (0x084) and wait for its write response. The block then drops its readies,
@@ -354,6 +364,13 @@ The scan flops have an inverting output only, so every stage inverts the shifted
 the chain order must be taken from the netlist. The reset and lock synchronizers, the PLL
 sequencer's flops, ``PLL_CFG``, the relock toggle and ``CTRL.SOFT_RESET`` are not on the
 chains, because each has an asynchronous reset or is a synchronizer.
+
+Each port group holds 544 integrated clock gates (``ICGx4``, SLVT), each in front of at most
+24 registers. Their test enables are ``scan_en``, not ``test_mode``, so in ``shift`` every gate
+is open and every chain flop shifts, while in capture with ``scan_en`` low the gates follow
+their enables as in functional operation. The top has no clock gates. A chip-level tool that
+traces or balances the block's clock must walk through these gates: the registers behind a
+gate are clocked one stage after its clock pin, and the tree balances them against the rest.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -22,12 +22,23 @@ departure row. The 649 bits left free are mostly loaded every cycle or by single
 the free list's slot flags (192), the ingress word and departure data registers (128 each),
 the queues' room flags (64), the credit counters and the single control flags.
 
+Sign-off's power report of pg-09 (release run, TT, workload) bears the choice out: a gate draws
+0.78 uW on average, a register behind a gate 0.12 uW and a free-running one 0.93 uW, so a gate
+pays for itself from about two bits at this workload. At four bits only 32 bits in smaller
+sets stay ungated, worth at most 0.03 mW a partition, and at 24 bits a gate drives one leaf
+cluster without a tree behind it (392 of the 544 gates at ``CELLS`` = 64 hold 6 bits, 64 hold
+8, and 48 hold 21 to 23).
+
 The top gets no gate. Synthesis takes no enable behind a clock that passes logic on its way
 from the port, and every clock of the top passes a test clock multiplexer. A ten-line design
 showed the same: an enable behind a port clock was gated, the same enable behind a two-input
 clock multiplexer was not ("no enable can be taken"). OpenROAD's own gating command stopped
 with a segmentation fault on the top's netlist (in ``cut::GetConstantVertexIfExists``). The
-top's registers therefore stay ungated in this release.
+top's registers therefore stay ungated in this release. A third way was measured but not
+built: synthesized alone, with its clock as a port, the scheduler takes 54 gates over 598 of
+its 934 register bits and each egress unit 6 gates over 53 of its 105; the control block,
+whose clocks are made inside it, still takes none. Using that would mean building those units
+apart and joining their netlists into the top's, and proving them unit by unit.
 
 In layout the scan stage swaps every gate into the clock tree's SLVT flavour at the same drive
 and ties its test enable to ``scan_en``, and records the gate of every clock sink. The tree
