@@ -55,6 +55,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+
 set failures 0
 set session "${mode}_$corner"
 
@@ -113,6 +114,21 @@ foreach line [split $unconstrained_report "\n"] {
     incr unconstrained
 }
 puts "FIGURE flat_unconstrained_$session $unconstrained"
+# Shift with clock gates
+# The constraints hold scan_en at 1, and a clock gate whose test enable is a constant 1 passes
+# no edge in this timer, so every register behind a gate would go untimed (and is listed above,
+# as the constraints leave it). For the slack below the constant moves from the port to the
+# scan flops' enables, and the gates' test enables are left free.
+if {$mode eq "shift"} {
+    set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+        -filter "lib_pin_name == SE"]
+    if {[llength $gate_enables]} {
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+            -filter "lib_pin_name == SE"]
+        puts "note: scan_en held at the scan flops, [llength $gate_enables] gate test enables left free"
+    }
+}
 
 if {"gates" in $checks} {
     source [file dirname [info script]]/gate_checks.tcl
