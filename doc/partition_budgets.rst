@@ -79,15 +79,26 @@ flat clock check (``check-clocks``) fails a layout in which any pin or any parti
 takes more than its share, and it measures the whole path against 595 ps, 714 ps and 100 ps as
 well.
 
-====================================  ==========  ==============
-Part of the path (SS, run top-24)     Share (ps)  Measured (ps)
-====================================  ==========  ==============
-PLL output to the ``clk`` pins        370         335.7 to 352.8
-``clk`` pin to the partition's sinks  225         134.2 to 181.3
-PLL output to any sink, ``clk_core``  595         471.0 to 533.0
-PLL output to any sink, ``clk_axi``   714         511.0 to 514.4
-Skew over both clocks and levels      100         62.1
-====================================  ==========  ==============
+The clock gates of release 1.2 sit inside the partition's share: the tree builder balances the
+registers behind a gate against the free ones, and the partition's sinks came 11 ps later
+than in top-24 (table below). The split therefore stands as derived. From release 1.2 the
+flat check reads both levels' parasitics joined across the partition pins, which puts the
+clock at the partitions' registers 22 to 29 ps later than the reading of top-24 on its own
+SPEFs gave (run record "flat-join"); the top-24 column is that earlier reading.
+
+====================================  ==========  ==============  ==============
+Part of the path (SS)                 Share (ps)  top-24          top-28
+====================================  ==========  ==============  ==============
+PLL output to the ``clk`` pins        370         335.7 to 352.8  311.4 to 320.2
+``clk`` pin to the partition's sinks  225         134.2 to 181.3  144.2 to 192.7
+PLL output to any sink, ``clk_core``  595         471.0 to 533.0  437.0 to 529.7
+PLL output to any sink, ``clk_axi``   714         511.0 to 514.4  514.8 to 517.6
+Skew over both clocks and levels      100         62.1            92.7
+====================================  ==========  ==============  ==============
+
+The register files are clocked two tree levels above their leaves in top-28, to spare hold
+cells at their inputs, and they set the earliest arrival (437.0 ps), which takes the skew
+from 62.1 to 92.7 ps.
 
 The top's own registers are balanced to the partitions' registers rather than to the pins, so
 that a port path sees about the same clock at both ends. For example, in top-24 the registers

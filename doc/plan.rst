@@ -713,9 +713,9 @@ Buffers
 -------
 
 A port buffers ``CELLS`` cells, planned 64 and accepted from 48 to 64, and the
-design is built with 48 (see Area and utilization). 64 cells of 64 bytes would
-be exactly 256 rows of 128 bits, one ``fakeram_256x128`` per port, and at 48
-cells the same SRAM is used with 192 rows. The default VOQ limit is then 32. An
+design is built with 64 (see Area and utilization). 64 cells of 64 bytes are
+exactly 256 rows of 128 bits, one ``fakeram_256x128`` per port. The default VOQ
+limit is then 48. An
 egress FIFO holds 16 cells, which is 128 rows of 64 bits in one
 ``fakeregfile_128x64``.
 
@@ -731,17 +731,21 @@ the scheduler's 256 request bits.
 
 The specification counts cells as placed, with hold buffers, clock trees and
 scan, so we counted them at the first placement of both levels and set
-``CELLS`` to bring that total nearest 118,000. At 64 the total was 129,398 (run
-record "Cell count and CELLS"), and at 48 it is 119,388 in pg-07 and top-24.
+``CELLS`` to bring that total nearest 118,000. Without clock gates that was 48
+(119,388 cells in pg-07 and top-24, against 129,398 at 64). The clock gates of
+release 1.2 took each port group's enable multiplexers out, and at 48 the port
+group's utilization fell to 52.8%, so ``CELLS`` is now 64, the end of the range
+nearest to the plan: 103,804 cells at the first placement in pg-09 and top-28
+(run record "Cell count and CELLS").
 
 .. table:: Cells
 
    ====================  ========  ===============  ===============
    level                 estimate  first placement  final
    ====================  ========  ===============  ===============
-   ``louvar_pg``, each   25,000    21,552 (pg-07)   24,673 (pg-07)
-   ``louvar_sch`` alone  18,000    33,180 (top-24)  39,927 (top-24)
-   plane                 118,000   119,388          138,619
+   ``louvar_pg``, each   25,000    17,651 (pg-09)   18,939 (pg-09)
+   ``louvar_sch`` alone  18,000    33,200 (top-28)  38,405 (top-28)
+   plane                 118,000   103,804          114,161
    ====================  ========  ===============  ===============
 
 The difference from the first placement is clock trees, hold buffers (most of

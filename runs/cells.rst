@@ -60,3 +60,24 @@ placement and the top 15,180 over it, so the plane's total lands near the plan w
 between the levels does not. After routing each port group holds 3,121 more cells and the top
 6,747 more: clock trees, repeaters and hold buffers (4,694 of them at the top). Sign-off counts
 24,674 cells in the port group and 40,961 in the top after routing.
+
+Release 1.2 (pg-09 and top-28)
+------------------------------
+
+The clock gates of release 1.2 took the port group's enable multiplexers out of the netlist:
+at ``CELLS`` = 48 the gated port group synthesized to 14,725 cells against 20,273, and pg-08's
+utilization fell to 52.8%, under the 53% that the own check allows around the specification's
+54%. ``CELLS`` was then set to 64, the end of the accepted range nearest to the plan (commit
+``9ebcb74``). The counts, taken as above (synthesis from sign-off, the rest from each stage's
+DEF without taps, fill, decap and tie cells):
+
+=============  ========  ==========  ===============  ===========  ================
+Level          Estimate  Synthesis   First placement  Final        Run
+=============  ========  ==========  ===============  ===========  ================
+louvar_pg      25,000    16,458      17,651           18,939       pg-09
+louvar_sch     18,000    22,045      33,200           38,405       top-28
+plane          118,000   87,877      103,804          114,161      4 x pg + top
+=============  ========  ==========  ===============  ===========  ================
+
+The first-placement total is 12% under the plan at the top of the accepted range, so no
+setting of ``CELLS`` comes nearer. Each port group's utilization is 55.0% after routing.

@@ -115,3 +115,11 @@ release-1.0,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,SIGNOFF PASS: 27 chec
 release-1.0,louvar_sch,sign-off,197.0,0,10.2,0,0,5250,42700,SIGNOFF FAIL: gatesim from 2 of 4 power-up starts (SOFT_RESET); 27 passed; layout of top-21; IR VDD 1.52% VSS 2.37%; 211.2 mW
 release-1.1,louvar_pg,sign-off,170.2,0,13.6,0,0,9192,24674,SIGNOFF PASS: 28 checks with the lock (run C; runs A and B the same figures); layout of pg-07 rebuilt from a fresh clone; IR 0.24%; 25.46 mW
 release-1.1,louvar_sch,sign-off,180.0,0,6.1,0,0,5102,40961,SIGNOFF PASS: 29 checks with the lock (run C; runs A and B the same figures); layout of top-24 rebuilt from a fresh clone; no overflow at the first route or after repair; IR VDD 1.52% VSS 2.37%; 210.9 mW
+pg-08,louvar_pg,sign-off,201.2,0,9.1,0,0,8560,17048,"clock gates (480), CELLS 48, 995 hold buffers; SIGNOFF FAIL on record alone (own run without --record); utilization 52.8% fails the own check; 22.37 mW"
+pg-09,louvar_pg,route,,,,0,0,,18939,"CELLS 64, 544 clock gates, 1,151 hold buffers, utilization 55.0%; rebuilt by the release 1.2 run"
+top-25,louvar_sch,sign-off,109.5,0,6.2,0,0,5083,40562,"on pg-08's views; 3,363 hold buffers; 28 checks passed, levels failed (partition rebuilt during the run) and record; 198.4 mW"
+top-26,louvar_sch,route,,,,0,0,,,"on pg-09's views; input registers 1.08 um up, M4 and M6 reserve 20%; no overflow at either global route; 3,008 hold buffers"
+top-27,louvar_sch,route,,,,0,0,,,"register files two levels higher; 2,555 hold buffers; flat skew 88.4 ps"
+top-28,louvar_sch,sign-off,175.4,0,5.1,0,0,,,"tree-stage hold margin 3 ps; 2,221 hold buffers; slack, clocks, electrical and constrained passed; rebuilt by the release 1.2 run"
+release-1.2,louvar_pg,sign-off,175.1,0,11.2,0,0,8914,18936,"SIGNOFF PASS: 28 checks with the lock; layout of pg-09 rebuilt from a fresh clone at 6ec0328; 544 clock gates; 1,151 hold buffers; IR 0.20%; 22.51 mW"
+release-1.2,louvar_sch,sign-off,175.4,0,5.1,0,0,5012,39419,"SIGNOFF PASS: 29 checks with the lock; layout of top-28 rebuilt from a fresh clone; no overflow at the first route or after repair; 2,221 hold buffers; IR VDD 1.59% VSS 2.37%; 199.1 mW"
