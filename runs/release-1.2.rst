@@ -112,6 +112,12 @@ manifest. The read-back timed the plane from the hand-off files alone::
 On the layouts' own parasitics the read-back equals the flat check; on the hand-off SPEF,
 which is sign-off's extraction, it differs by up to 7.1 ps (12.9 ps in release 1.1).
 
+At commit ``4ddd13a``, whose own checks hold both later reports, ``make own-checks`` ran on the
+project's build of the same layouts and every check passed, the gate report and its fault case
+(``CHECK GATES FAULT PASS``) among them, but for ``check-vdda``: that build holds no whole
+sign-off of the top, whose drop analysis the check reads, and the check stopped on the missing
+file. It passed in the release run.
+
 Not run
 -------
 
