@@ -38,6 +38,25 @@ if {$mode eq "shift"} {
     # The scan flops take their scan inputs while the chains shift.
     set_case_analysis 1 [get_ports scan_en]
 
+} elseif {[info exists ::env(SDC_CLOCK_ROOTS)] && $::env(SDC_CLOCK_ROOTS) eq "mux_outputs"} {
+
+    # Synthesis
+    # Before mapping, each clock mux is a kept module without cells, so the clocks start at the
+    # outputs of their wrappers. These are the same clocks and periods as below. Synthesis turns no
+    # register enable into a clock gate where the clock reaches the register through logic from
+    # where it is created, and the mux is such logic when the clock starts at the PLL's pin.
+    create_clock -name clk_core -period 1176 [get_pins u_ctrl.u_clocks.u_mux_core/clk_out]
+    create_generated_clock -name clk_axi -source [get_pins u_ctrl.u_clocks.u_mux_core/clk_out] \
+        -divide_by 2 [get_pins u_ctrl.u_clocks.u_mux_axi/clk_out]
+    create_clock -name clk_ref -period 10000 [get_pins u_ctrl.u_clocks.u_mux_ref/clk_out]
+    create_generated_clock -name link_clk -source [get_pins u_ctrl.u_clocks.u_mux_core/clk_out] \
+        -divide_by 1 [get_ports link_clk]
+    create_generated_clock -name axi_clk -source [get_pins u_ctrl.u_clocks.u_mux_axi/clk_out] \
+        -master_clock clk_axi -divide_by 1 [get_ports axi_clk]
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports test_clk]
+    set_case_analysis 0 [get_ports scan_en]
+
 } else {
 
     # PLL clock
@@ -72,8 +91,11 @@ if {$mode eq "shift"} {
 
 # Each mux gate's third term joins its two clock inputs and is redundant while the select is static,
 # so the clock on the unselected input gates nothing there.
-foreach wrapper {u_ctrl.u_clocks.u_mux_core u_ctrl.u_clocks.u_mux_axi u_ctrl.u_clocks.u_mux_ref} {
-    set_disable_inferred_clock_gating [get_cells -of_objects [clock_mux_output $wrapper]]
+# Synthesis keeps the muxes as modules without cells and starts the clocks behind them.
+if {![info exists ::env(SDC_CLOCK_ROOTS)] || $::env(SDC_CLOCK_ROOTS) ne "mux_outputs"} {
+    foreach wrapper {u_ctrl.u_clocks.u_mux_core u_ctrl.u_clocks.u_mux_axi u_ctrl.u_clocks.u_mux_ref} {
+        set_disable_inferred_clock_gating [get_cells -of_objects [clock_mux_output $wrapper]]
+    }
 }
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -170,9 +192,12 @@ if {$mode eq "shift"} {
     # gives it no arc, so the timer warns that the pin is no valid startpoint and lists both first
     # stages as unconstrained, yet times them against this bound as paths without a clock. An
     # input delay on the pin would clock them, but sign-off refuses one on an inner pin.
-    # flow/checks/lock_bound.tcl reports the slack at both first stages.
+    # flow/checks/lock_bound.tcl reports the slack at both first stages. Synthesis times no hold and
+    # takes no hold exception from a macro's output as a start, so it reads the bound alone.
     set_max_delay 1176 -ignore_clock_latency -from [get_pins u_pll/lock]
-    set_false_path -hold -from [get_pins u_pll/lock]
+    if {![info exists ::env(SDC_CLOCK_ROOTS)]} {
+        set_false_path -hold -from [get_pins u_pll/lock]
+    }
 
     # Reference domain crossings
     # pll_ready enters the core and AXI domains through reset synchronizers and a status

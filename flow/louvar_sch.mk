@@ -1,7 +1,8 @@
 # Plane top louvar_sch: synthesis, layout stages and the top's own checks
 
 .PHONY: synth-top floorplan-top pdn-top scan-top place-top cts-top route-top eco-top finish-top \
-        picture-top check-keepout-top check-keepout-fault-top check-insertion-top early-top top-views
+        picture-top check-keepout-top check-keepout-fault-top check-insertion-top early-top top-views \
+        check-clock-gates-top check-clock-gates-fault-top check-clock-gates-copy-fault-top
 
 TOP := $(BUILD)/louvar_sch
 TOP_NAME := louvar_sch
@@ -40,6 +41,9 @@ $(TOP)/synth/files.f: $(call digest,$(TOP_RTL))
 	mkdir -p $(dir $@)
 	printf '%s\n' $(TOP_RTL) > $@
 
+# Synthesis starts the clocks at the clock muxes' outputs (see the constraints), so that register
+# enables behind them can become clock gates.
+$(TOP)/synth/synth.v: export SDC_CLOCK_ROOTS = mux_outputs
 $(TOP)/synth/synth.v: $(TOP)/synth/files.f $(call digest,$(TOP_SDC) tools/synth.tcl) | top-views $(TOP_REGFILE_LEF)
 	$(call synthesize,$(TOP_NAME),$(TOP)/synth/files.f,$(TOP_SDC),$(TOP)/synth,$(TOP_MACROS),$(TOP_REGFILE_LIB) $(TOP_LIBS_SS),rst_n rst_axi_n,clock_mux test_reset_gate)
 
@@ -89,6 +93,26 @@ finish-top: $(TOP)/7_final.odb
 picture-top: $(TOP)/4_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/4_place.def PICTURE_PNG=doc/louvar_sch_placed.png \
 	  MACRO_LEFS="$(TOP_MACRO_LEFS)" $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# Every clock sink behind the gate that synthesis gave it, and the same check on a copy with one
+# register moved under another gate, which must fail
+check-clock-gates-top: $(TOP)/4_place.odb
+	$(call layout,flow/common/clock_gates_check.tcl,$(TOP)/logs/clock_gates_check.log,$(TOP_ENV) CHECK_STAGE=4_place)
+
+check-clock-gates-fault-top: $(TOP)/4_place.odb
+	if $(call layout,tests/cases/clock_gate_moved.tcl,$(TOP)/logs/clock_gates_fault.log,$(TOP_ENV)); then \
+	  echo "clock gate check passed a register moved under another gate"; exit 1; \
+	fi
+	grep -q "is clocked behind" $(TOP)/logs/clock_gates_fault.log
+	echo "CHECK CLOCK GATES FAULT PASS: a register moved under another gate fails"
+
+# A copy of a gate that takes another gate's enable must fail the same check.
+check-clock-gates-copy-fault-top: $(TOP)/5_cts.odb
+	if $(call layout,tests/cases/clock_gate_copy_enable.tcl,$(TOP)/logs/clock_gates_copy_fault.log,$(TOP_ENV)); then \
+	  echo "clock gate check passed a gate copy with another gate's enable"; exit 1; \
+	fi
+	grep -q "differ on ENA" $(TOP)/logs/clock_gates_copy_fault.log
+	echo "CHECK CLOCK GATES COPY FAULT PASS: a gate copy with another gate's enable fails"
 
 TOP_LATEST = $(lastword $(foreach stage,4_place 6_route 6_eco 7_final,$(wildcard $(TOP)/$(stage).def)))
 
