@@ -163,8 +163,15 @@ ci:
 	$(MAKE) check-floorplan-pg
 	$(MAKE) check-clock-gates-pg
 	$(MAKE) check-clock-gates-fault-pg
+	$(MAKE) finish-pg
 	$(MAKE) synth-top
 	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --early $(BUILD)/louvar_sch/synth/synth.v
+	$(MAKE) place-top
+	$(MAKE) check-clock-gates-top
+	$(MAKE) check-clock-gates-fault-top
+	$(MAKE) finish-top
+	$(MAKE) check-clock-gates-copy-fault-top
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only equiv --out $(CI_OUT)/equiv_louvar_sch
 
 # A release records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=

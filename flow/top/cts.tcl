@@ -1,6 +1,7 @@
 # Clock tree of the plane top
 
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/clock_gates.tcl
 
 read_stage 4_place
 set_dont_use $dont_use_cells
@@ -9,6 +10,10 @@ set_dont_use $dont_use_cells
 # The trunk crosses the top band, so its wires are estimated on M6 rather than the platform's
 # average, which is far more resistive.
 set_wire_rc -clock -layer M6
+
+# Clock gates by place
+copy_clock_gates_by_place $clock_gate_span $clock_gate_min_sinks
+detailed_placement
 
 # Tree
 # Low-Vt buffers throughout, so that the trunk to the east partition stays inside its share. The
@@ -169,6 +174,7 @@ estimate_parasitics -placement
 
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+check_clock_gates $block_dir/clock_gates.txt
 check_macros
 check_supplies
 check_top_constraints

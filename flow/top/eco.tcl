@@ -5,6 +5,7 @@
 # and -0.8 ps hold at FF).
 
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/clock_gates.tcl
 
 # The stage list of read_stage predates this stage: the tree is built.
 set ::clock_tree_built 1
@@ -74,6 +75,7 @@ if {[llength $unbuffered]} {
 
 check_placement
 check_wiring
+check_clock_gates $block_dir/clock_gates.txt
 check_macros
 check_supplies
 check_top_constraints

@@ -1,6 +1,7 @@
 # Finish of the plane top
 
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/clock_gates.tcl
 
 # The ECO stage's name is not one that read_stage knows to follow the tree, so its reports were
 # timed on ideal clocks.
@@ -11,6 +12,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies
+check_clock_gates $block_dir/clock_gates.txt
 
 # Final views
 # The database and DEF are written before extraction, which would drop the router's patches.

@@ -117,6 +117,47 @@ if {[llength $ports_seen] != 16 || [lindex $ports_seen 0] != 0 || [lindex $ports
     error "floorplan: register files are not one per port: $ports_seen"
 }
 
+# Channel above the partitions
+# The band's lowest rows carry the east-west traffic of the south half and the wires of the
+# partitions' north pins. No cell stands in them: the placer had put the scheduler's request
+# registers and the repairs' repeaters there, and the global route ran over capacity on M4 in
+# those rows (top-29). The rows that start within the channel lose their part above the
+# partitions, before taps and end caps are placed.
+set dbu [$block getDbUnitsPerMicron]
+set channel_west [expr {round([lindex $partition_x 0] * $dbu)}]
+set channel_east [expr {round(([lindex $partition_x end] + $partition_width) * $dbu)}]
+set channel_bottom [expr {round($band_bottom * $dbu)}]
+set channel_top [expr {round(($band_bottom + $band_channel) * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $channel_bottom || [$box yMin] >= $channel_top} continue
+    if {[$box xMax] <= $channel_west || [$box xMin] >= $channel_east} continue
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    lassign [$row getOrigin] x y
+    set x_end [$box xMax]
+    odb::dbRow_destroy $row
+    # The part west of the channel, in whole sites
+    set west_sites [expr {($channel_west - $x) / $pitch}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $x $y $orient $direction $west_sites $pitch
+    }
+    # The part east of it
+    set east_x [expr {$x + (($channel_east - $x + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {($x_end - $east_x) / $pitch}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $y $orient $direction $east_sites $pitch
+    }
+    incr cut
+}
+if {!$cut} { error "floorplan: no row lies in the channel above the partitions" }
+puts [format "floorplan: %d rows cut, no cells from %.3f to %.3f um above the partitions" $cut \
+    $band_bottom [expr {$band_bottom + $band_channel}]]
+
 # Rows, end caps and taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

@@ -1,6 +1,7 @@
 # Routing of the plane top
 
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/clock_gates.tcl
 
 read_stage 5_cts
 set_dont_use $dont_use_cells
@@ -50,8 +51,13 @@ set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 global_connect
+# The session is closed and the repaired design is routed again in full, as the router's guide
+# orders the steps, so that the check and the detailed router see one complete route rather than
+# the first route patched around the repairs. In the trials of top-29 neither form was clean on
+# every draw; the channel above the partitions (floorplan) is what cleared the band's lowest rows.
+global_route -end_incremental
 file delete -force $congestion_report
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
 check_congestion $congestion_report "after repair"
 
 # Detailed route
@@ -60,6 +66,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $route_top_layer \
 check_wiring
 estimate_parasitics -global_routing
 
+check_clock_gates $block_dir/clock_gates.txt
 check_macros
 check_supplies
 check_top_constraints

@@ -51,10 +51,13 @@ set place_density 0.5
 set input_register_rows 12
 # Free room on each side of every input register, for its hold buffers and its pins' wires
 set input_register_gap 1.35
-# The input registers start this far above the partitions' north edge. The lowest rows of the band
-# carry the east-west traffic of the south half and the vias down to the partitions' pins, and
-# with registers in them their global route had no track to spare once the repairs were in.
-set input_register_offset 1.08
+# The lowest rows of the band carry the east-west traffic of the south half and the vias down to
+# the partitions' pins. With cells in them their global route had no track to spare once the
+# repairs were in: first the crossbar's input registers (top-24), then the scheduler's request
+# registers and the repeaters of the repairs (top-29). No cell stands this far above the
+# partitions' north edge, and the input registers start there.
+set band_channel 2.16
+set input_register_offset $band_channel
 set select_register_rows 5
 set select_register_height 35.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
@@ -66,6 +69,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_axi_lead 24
 set clock_max_skew 25
+# A clock gate whose registers span more than one leaf cluster's diameter is copied by place, so
+# that each copy drives one cluster; groups are not split below twice the least gated set.
+set clock_gate_span 40.0
+set clock_gate_min_sinks 4
 # Levels of the tree by which each register file's leaf is hung higher than the tree builder put it
 set register_file_lift 2
 

@@ -1,4 +1,4 @@
-# The placed partition with one gated register moved under another gate, for the gate check
+# A placed level with one gated register moved under another gate, for the gate check
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock_gates.tcl
@@ -9,7 +9,7 @@ set gates {}
 foreach inst [$block getInsts] {
     if {[is_clock_gate $inst]} { lappend gates $inst }
 }
-if {[llength $gates] < 2} { error "case: the partition holds [llength $gates] clock gates" }
+if {[llength $gates] < 2} { error "case: the level holds [llength $gates] clock gates" }
 set first [[[lindex $gates 0] findITerm GCLK] getNet]
 set second [[[lindex $gates 1] findITerm GCLK] getNet]
 foreach iterm [$first getITerms] {
