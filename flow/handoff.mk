@@ -217,3 +217,15 @@ handoff-check-fault: $(HANDOFF)/manifest.csv
 	grep -h "^READBACK\|^FIGURE" $(READBACK)/fault/readback.log.out
 	grep -q "^READBACK FAIL: clock clk_axi is not defined" $(READBACK)/fault/readback.log.out
 	echo "HANDOFF READ-BACK FAULT PASS: the read-back fails constraints without clk_axi"
+	# The comparison must fail on a read-back log that holds a name matching nothing.
+	rm -rf $(READBACK)/fault/unmatched && mkdir -p $(READBACK)/fault/unmatched
+	cp $(READBACK)/readback_*.log.out $(READBACK)/fault/unmatched/
+	sed -i '1i Warning 363: read_back.tcl line 1, pin '"'"'no_such_pin'"'"' not found.' \
+	  $(READBACK)/fault/unmatched/readback_func_SS.log.out
+	if $(PYTHON) scripts/handoff_compare.py --flat $(CHECKS_DIR) --readback $(READBACK)/fault/unmatched \
+	    --tolerance $(HANDOFF_TOLERANCE) --exact $(READBACK_EXACT) --exact-tolerance $(HANDOFF_EXACT_TOLERANCE) \
+	    --sessions $(subst :,_,$(HANDOFF_SESSIONS)) > $(READBACK)/fault/unmatched/compare.txt; then \
+	  echo "read-back comparison passed a log with a name that matches nothing"; exit 1; \
+	fi
+	grep -q "warnings of names that match nothing" $(READBACK)/fault/unmatched/compare.txt
+	echo "HANDOFF READ-BACK FAULT PASS: the comparison fails a log with a name that matches nothing"

@@ -25,6 +25,12 @@ def figures(path, session, passed):
     text = path.read_text()
     if passed and f"READBACK {session} PASS" not in text:
         faults.append(f"{session}: {path.name} did not pass")
+    # The timer's warnings that a name matches nothing: a constraint or a query that reads the
+    # wrong object. The session's own rule reports them too, but make goes on past it.
+    unmatched = re.findall(r"^Warning (?:36\d|471):.*$", text, re.M)
+    if unmatched:
+        faults.append(f"{session}: {path.name} holds {len(unmatched)} warnings of names that match "
+                      f"nothing, such as: {unmatched[0]}")
     found = {}
     for line in text.splitlines():
         match = re.match(r"FIGURE (\S+) (-?[\d.]+)$", line)
