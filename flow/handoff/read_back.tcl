@@ -116,11 +116,17 @@ foreach line [split $report "\n"] {
     } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
         set list partial
     } elseif {$list ne "" && [regexp {^ (\S+)$} $line -> name]} {
-        # A driver is a cell's output pin or an input port; an input port that nothing reads
-        # (the unread AXI bits) has no load and is not counted.
+        # A driver is a cell's output pin or an input port, whose net bears the port's name; an
+        # input port that nothing reads (the unread AXI bits) has no load and is not counted.
         set driver [get_pins -quiet $name]
-        if {![llength $driver]} { set driver [get_ports -quiet $name] }
-        set net [get_nets -quiet -of_objects $driver]
+        if {[llength $driver]} {
+            set net [get_nets -quiet -of_objects $driver]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } else {
+            puts "READBACK ERROR: $name in the annotation report is neither a pin nor a port"
+            exit 2
+        }
         if {$list eq "partial" || ([llength $net] && [llength [sta::net_load_pins $net]])} {
             lappend $list $name
         }
