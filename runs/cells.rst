@@ -3,7 +3,7 @@ Cell count and CELLS
 
 The specification plans about 118,000 cells as placed, for four partitions and the top,
 with ``CELLS`` (buffered cells per port, 48 to 64) as the parameter that moves the size most.
-We counted cells at the first synthesis and at the first placement of both levels, with the
+Cells were counted at the first synthesis and at the first placement of both levels, with the
 taps, end caps and tie cells left out of the placed counts.
 
 At ``CELLS`` = 64 the first runs gave these counts:
@@ -19,7 +19,7 @@ plane          112,522     129,398          4 x pg + top
 The placed total was 11,400 cells over the plan. Most of the partition's cells sit in the
 VOQ pointers, the free bitmap and their selects, which scale with ``CELLS``. Synthesis of the
 partition at ``CELLS`` = 48 gave 20,117 cells against 22,899, which takes about 11,100 cells
-off the four partitions. We therefore set ``CELLS`` to 48, the end of the accepted range
+off the four partitions. ``CELLS`` was therefore set to 48, the end of the accepted range
 nearest to the plan.
 
 =============  ==========  ===============  ================
@@ -81,3 +81,19 @@ plane          118,000   87,877      103,804          114,161      4 x pg + top
 
 The first-placement total is 12% under the plan at the top of the accepted range, so no
 setting of ``CELLS`` comes nearer. Each port group's utilization is 55.0% after routing.
+
+Release 1.2.1 (pg-09 and top-30)
+--------------------------------
+
+The top's clock gates (run record "top-29 and top-30") took 935 cells out of its synthesized
+netlist; the port group is that of release 1.2. Counted as above:
+
+=============  ========  ==========  ===============  ===========  ================
+Level          Estimate  Synthesis   First placement  Final        Run
+=============  ========  ==========  ===============  ===========  ================
+louvar_pg      25,000    16,458      17,651           18,939       pg-09
+louvar_sch     18,000    21,110      32,825           38,410       top-30
+plane          118,000   86,942      103,429          114,166      4 x pg + top
+=============  ========  ==========  ===============  ===========  ================
+
+The first-placement total is 12.3% under the plan with ``CELLS`` at the top of its range.

@@ -123,3 +123,8 @@ top-27,louvar_sch,route,,,,0,0,,,"register files two levels higher; 2,555 hold b
 top-28,louvar_sch,sign-off,175.4,0,5.1,0,0,,,"tree-stage hold margin 3 ps; 2,221 hold buffers; slack, clocks, electrical and constrained passed; rebuilt by the release 1.2 run"
 release-1.2,louvar_pg,sign-off,175.1,0,11.2,0,0,8914,18936,"SIGNOFF PASS: 28 checks with the lock; layout of pg-09 rebuilt from a fresh clone at 6ec0328; 544 clock gates; 1,151 hold buffers; IR 0.20%; 22.51 mW"
 release-1.2,louvar_sch,sign-off,175.4,0,5.1,0,0,5012,39419,"SIGNOFF PASS: 29 checks with the lock; layout of top-28 rebuilt from a fresh clone; no overflow at the first route or after repair; 2,221 hold buffers; IR VDD 1.59% VSS 2.37%; 199.1 mW"
+top-29,louvar_sch,route,,,,2,,,,"70 clock gates over 1,058 bits; every gated trial on top-28's floorplan left 1 to 7 gcells over capacity on M4 in the band's lowest rows, at the first route or after repair"
+top-30,louvar_sch,route,,,,0,0,,,"no cells in the lowest 2.16 um above the partitions; 9 gates with 18 copies by place; no overflow at the first route or after repair; margin 0/3/6 edges at 0/5/10% less capacity"
+top-30,louvar_sch,sign-off,177.9,0,5.5,0,0,,,"structure, placement, equivalence, electrical, slack, corners and clocks passed before the release run"
+release-1.2.1,louvar_pg,sign-off,175.1,0,11.2,0,0,8914,18936,"SIGNOFF PASS: 28 checks with the lock; pg-09 rebuilt byte for byte from a fresh clone at 8cb96bb; 22.51 mW"
+release-1.2.1,louvar_sch,sign-off,177.9,0,5.5,0,0,5032,39424,"SIGNOFF PASS: 29 checks with the lock; top-30 rebuilt from a fresh clone; 70 gates and 18 copies; 2,319 hold buffers; IR VDD 1.49% VSS 2.36%; 198.95 mW"

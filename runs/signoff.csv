@@ -23,16 +23,16 @@ louvar_sch,bench_plane_gbps,435.37
 louvar_sch,bench_uniform_gbps,410.43
 louvar_sch,bench_window_end_ns,3391.8
 louvar_sch,bench_window_start_ns,1886.5
-louvar_sch,cell_area_um2,5011.85
+louvar_sch,cell_area_um2,5031.56
 louvar_sch,core_area_um2,128877
 louvar_sch,die_area_um2,132480
-louvar_sch,excepted_endpoints,2762
+louvar_sch,excepted_endpoints,2764
 louvar_sch,exceptions,22
-louvar_sch,hold_slack_ns,0.005055
+louvar_sch,hold_slack_ns,0.005547
 louvar_sch,max_delays_ns,16.528
 louvar_sch,period_ns,10
-louvar_sch,power_mw,199.096
-louvar_sch,setup_slack_ns,0.175435
-louvar_sch,synth_cells,22045
-louvar_sch,timed_endpoints,24358
-louvar_sch,wire_length_um,372052
+louvar_sch,power_mw,198.951
+louvar_sch,setup_slack_ns,0.177909
+louvar_sch,synth_cells,21089
+louvar_sch,timed_endpoints,24535
+louvar_sch,wire_length_um,372012
