@@ -143,11 +143,11 @@ layers and the AXI master must be clocked from these two pins and from nothing e
 ``clk_axi`` is related to ``clk_core``, and every ``clk_axi`` edge falls on a ``clk_core``
 edge.
 
-Port budgets count from the mean clock arrival at our registers. The constraints give the
+Port budgets count from the mean clock arrival at the block's registers. The constraints give the
 time outside the block for each interface, and the link layer or the AXI master must fit
-its own path from its flop to our pin (or back) into that time. Because the budget starts
-at our registers' mean clock arrival, the chip's tree behind ``link_clk`` (or ``axi_clk``)
-must bring the link layers' flops to the same insertion delay from ``u_pll/clk_out`` as our
+its own path from its flop to the block's pin (or back) into that time. Because the budget starts
+at the block's registers' mean clock arrival, the chip's tree behind ``link_clk`` (or ``axi_clk``)
+must bring the link layers' flops to the same insertion delay from ``u_pll/clk_out`` as the block's
 registers below. Any difference is taken from the budget, or from hold if the link layer's
 flops are clocked late. The minimum delay is 0 ps at every port, so hold needs nothing more
 than that balance. The uncertainty is 35 ps for setup, which includes the PLL's jitter, and
@@ -222,7 +222,7 @@ Reset and PLL programming
 ``link_clk`` runs, and the clocked resets of the plane act on it. ``rst_n`` must therefore
 stay low for the PLL's lock time after ``ref_clk`` is stable, and for some link clock cycles
 after that. The analog team's figures give no lock time. The simulation model of the PLL
-locks 400 ns after it leaves reset, and we use that figure until the analog team gives one.
+locks 400 ns after it leaves reset, and that figure is used until the analog team gives one.
 ``test_mode`` must be low throughout.
 
 A normal start:
@@ -281,38 +281,38 @@ the testbench's workload run and the 0.7 V nominal supply, so 3% is 21 mV.
      - run
    * - port group
      - 0.5%
-     - 0.24% (1.67 mV)
-     - 0.23% (1.60 mV)
-     - pg-07
+     - 0.20% (1.37 mV)
+     - 0.17% (1.22 mV)
+     - release 1.2.1 (pg-09)
    * - top
      - 2.5%
-     - 1.52% (10.6 mV)
-     - 2.37% (16.6 mV)
-     - release 1.1 (top-24)
+     - 1.49% (10.4 mV)
+     - 2.36% (16.5 mV)
+     - release 1.2.1 (top-30)
    * - both levels
      - 3.0%
-     - 1.76%
-     - 2.60%
-     - pg-07, release 1.1
+     - 1.69%
+     - 2.53%
+     - release 1.2.1
    * - left for the chip
      - none
-     - 1.24%
-     - 0.40%
-     - pg-07, release 1.1
+     - 1.31%
+     - 0.47%
+     - release 1.2.1
 
-The shares leave the chip no part of the 3%, while the drops as built leave 1.24% on ``VDD``
-and 0.40% on ``VSS`` for the bumps, package and anything above the M9 straps. The sum of the
+The shares leave the chip no part of the 3%, while the drops as built leave 1.31% on ``VDD``
+and 0.47% on ``VSS`` for the bumps, package and anything above the M9 straps. The sum of the
 two levels is a bound, since their worst points need not be at the same place.
 
 ``VDDA`` and ``VSSA`` are the PLL's own supply at core voltage. Each enters on its M8 pin on
 the west edge and runs on a 2 um M8 strap, doubled by an M9 strap above it, 14.2 um to the
 PLL's west pins. They are never joined to ``VDD`` or ``VSS``, inside the block or outside it,
 and the chip must bring a separate, clean feed to each pin. The limit is 2% on ``VDDA``. The
-drop from pin to PLL is 1.40% (9.8 mV) on ``VDDA`` and 1.40% on ``VSSA`` (release 1.1), for the
+drop from pin to PLL is 1.40% (9.8 mV) on ``VDDA`` and 1.40% on ``VSSA`` (releases 1.1 to 1.2.1), for the
 PLL's stated 8 mW, so any drop of the chip's feed up to the pins must stay within the
 remaining 0.60%.
 
-.. list-table:: Power at TT on the testbench's workload run, functional mode (release 1.1, layouts of pg-07 and top-24)
+.. list-table:: Power at TT on the testbench's workload run, functional mode (release 1.2.1, layouts of pg-09 and top-30)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -320,8 +320,8 @@ remaining 0.60%.
      - power
      - basis
    * - four port groups
-     - 101.8 mW
-     - 25.46 mW each, from their own run (pg-07)
+     - 90.0 mW
+     - 22.51 mW each, from their own run (pg-09)
    * - 16 register files
      - 88.4 mW
      - their Liberty, and 2 mW each as assumed for IR
@@ -329,11 +329,11 @@ remaining 0.60%.
      - 8.0 mW
      - as stated by the analog team
    * - top's own cells and clock tree
-     - 12.6 mW
+     - 12.5 mW
      - the rest of the total
    * - plane
-     - 210.9 mW
-     - sign-off power check
+     - 198.95 mW
+     - sign-off power check (210.9 mW in release 1.1)
 
 Keep-out and routing over the block
 ===================================
@@ -345,7 +345,8 @@ its edge pins and from the bump layer onto the M9 straps.
 The PLL's keep-out is inside the block and needs nothing from the chip. A 10 um halo around
 the PLL holds no cells, and no signal wire passes over the PLL or its halo on M1 to M7 except
 the PLL's own nets, which cross the east strip of the halo to its pins. In top-24 the
-nearest cell is 10.02 um from the PLL, and no other net has a shape over it. The GDS holds
+nearest cell was 10.02 um from the PLL, and no other net had a shape over it; the keep-out
+check passed again on top-30 (release 1.2.1). The GDS holds
 the PLL as an empty cell named ``louvar_pll``, which the analog team's layout replaces.
 
 Scan and test
@@ -356,7 +357,7 @@ With ``test_mode`` high every clock of the block, ``link_clk`` and ``axi_clk`` i
 every domain. ``test_mode`` is static and must be low in functional operation. The chains
 shift with ``test_mode`` and ``scan_en`` high, at up to 100 MHz on ``test_clk``. In ``shift``
 every data port has 30% of the 10 ns period outside the block (3,000 ps), counted from the
-mean arrival of ``test_clk`` at our registers.
+mean arrival of ``test_clk`` at the block's registers.
 
 Chain k enters on ``scan_in[k]``, passes through chain k of ``u_pg0``, ``u_pg1``, ``u_pg2`` and
 ``u_pg3`` in turn and then through a share of the top's flops, and leaves on ``scan_out[k]``.
@@ -368,7 +369,10 @@ chains, because each has an asynchronous reset or is a synchronizer.
 Each port group holds 544 integrated clock gates (``ICGx4``, SLVT), each in front of at most
 24 registers. Their test enables are ``scan_en``, not ``test_mode``, so in ``shift`` every gate
 is open and every chain flop shifts, while in capture with ``scan_en`` low the gates follow
-their enables as in functional operation. The top has no clock gates. A chip-level tool that
+their enables as in functional operation. The top holds 70 gates of its own over 1,058 register
+bits (scheduler, egress FIFOs' data words, crossbar selects), with their test enables on ``scan_en`` too;
+nine of them, whose registers spread farther than one leaf cluster, have copies by place
+(``clockgate$_N_copyM``) on the same enable, 88 gate instances in all. A chip-level tool that
 traces or balances the block's clock must walk through these gates: the registers behind a
 gate are clocked one stage after its clock pin, and the tree balances them against the rest.
 

@@ -481,7 +481,7 @@ AXI4-Lite
 * While the AXI domain is in reset, ``axi_awready``, ``axi_wready``,
   ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low.
 
-For example, to run the PLL at a new setting we write it to ``PLL_CFG``, then
+For example, to run the PLL at a new setting software writes it to ``PLL_CFG``, then
 write 1 to ``PLL_CMD`` and wait for its B response. The plane then relocks (see
 below), and after the AXI readies rise again ``PLL_STATUS`` shows the new
 setting.
@@ -575,7 +575,7 @@ Release after a reset
 
 Each reset ends at a fixed edge, which the table gives. Edges are rising edges
 of the clock named, counted from the edge at which the event in the first
-column is seen (edge 0). For ``rst_n`` and a relock we count from the rise of
+column is seen (edge 0). For ``rst_n`` and a relock the count starts at the rise of
 ``in_ready``, because ``pll_ready`` is not seen at the ports.
 
 .. list-table::

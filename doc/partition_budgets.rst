@@ -2,7 +2,7 @@ Partition budgets
 =================
 
 Every port of ``louvar_pg`` goes into a flop or comes from one, so a budget only has to split
-one clock period between the partition and the top. We give the top what its wires need and
+one clock period between the partition and the top. The top gets what its wires need and
 leave the partition the rest. The numbers are written as the partition's port delays, counted
 from the mean clock arrival at the partition's registers, and they are the same for all four
 copies. The top balances its own registers to the partitions' flops, so that mean arrival is
@@ -68,7 +68,7 @@ that the partitions' registers arrive with the top's own, which are four levels 
 pins therefore move with the top's placement: 312.2 to 325.5 ps in top-21 and 335.7 to
 352.8 ps in top-24, whose input registers take more rows.
 
-We give the top 370 ps to each ``clk`` pin and the partition 225 ps from its pin to its last
+The top gets 370 ps to each ``clk`` pin and the partition 225 ps from its pin to its last
 sink, 595 ps in all. That leaves the top 17 ps over the latest pin measured so far and the
 partition 39 ps over its latest sink. The split was first 345 ps and 250 ps, derived from
 top-21 alone; top-24 put ``u_pg0/clk`` at 352.8 ps and ``u_pg1/clk`` at 347.9 ps, over that

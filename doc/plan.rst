@@ -8,7 +8,7 @@ crossbar and a small FIFO at each output, and it contains the PLL that clocks
 it. A cell is 64 bytes, and each port moves one 32-bit word a cycle at 850 MHz.
 A port thus carries 27.2 Gb/s and the plane 435.2 Gb/s. The fabric element
 holds 16 such planes. Ingress link layers sit to the south of the plane and
-egress link layers to the north, and both are clocked from our PLL.
+egress link layers to the north, and both are clocked from the block's own PLL.
 
 A cell takes 16 cycles on a port, and this cell time is the switch's epoch. In
 each epoch the scheduler picks one maximal match between the inputs that hold
@@ -47,7 +47,7 @@ of that output writes the cell into its FIFO and sends it north when the egress
 link layer has given it a credit.
 
 Flow control is by credits at both ends. An ingress link layer may send a cell
-only against a credit, and we return a credit each time a slot of its SRAM is
+only against a credit, and the port group returns a credit each time a slot of its SRAM is
 freed. At the egress side the link layer returns a credit for each buffer it
 frees, and a cell is sent only against such a credit.
 
@@ -58,8 +58,8 @@ A 4-bit phase counter runs freely from the end of the core reset. Phase 0 is
 the sample edge of the scheduler. Everything else in the plane either runs at a
 fixed offset from the sample or is paced by words as they come.
 
-Latency is counted at the pins, as the interface specification defines it. We
-call the clock edge that ends cycle n edge n, and the last ingress word, which
+Latency is counted at the pins, as the interface specification defines it. The
+clock edge that ends cycle n is edge n, and the last ingress word, which
 is on ``in_data`` in cycle 0, is captured at edge 0. The worst case is a cell
 whose request reaches the top just after a sample and then waits almost a whole
 epoch.
@@ -122,8 +122,8 @@ Memories
      - 16 cells of eight 64-bit rows, FIFO
      - 8 writes, 8 reads
 
-Both macros are reached only through their wrappers, and we simulate them with
-behavioural models of our own because the kit's models are missing or wrong.
+Both macros are reached only through their wrappers, and they are simulated with
+the project's own behavioural models because the kit's models are missing or wrong.
 Their timing views are typical only. They carry a 10% derate, and any figure
 that rests on them is an estimate.
 
@@ -150,7 +150,7 @@ share an input or an output, which lets a whole diagonal be decided at once.
 The diagonals are taken in the order P, P+1, ..., P+15 (mod 16), where P is the
 priority diagonal of the epoch. Request (i, j) is granted if it is set, output
 j is ready, and neither input i nor output j was granted on an earlier
-diagonal. We evaluate four diagonals a cycle and register the grants four
+diagonal. Four diagonals are evaluated a cycle and the grants registered four
 cycles after the sample.
 
 The requests are the top's registered copies of ``req_vector``, masked by
@@ -180,7 +180,7 @@ priority diagonal is then as follows:
 * with ``SCHED.FIXED`` = 0, P = (``SCHED.PRIORITY`` + e + L[3:0]) mod 16, and
 * with ``SCHED.FIXED`` = 1, P = ``SCHED.PRIORITY``.
 
-We add the offset because plain rotation can lock to an output that is ready
+The offset is added because plain rotation can lock to an output that is ready
 only in one epoch of d. When all inputs want output 0, the input on the
 priority diagonal wins. With P = e + c the winner is then always one of 16/d
 inputs, and the others starve. At a drain of one cell in two epochs half of the
@@ -272,7 +272,7 @@ between them are timed like any other path. ``clk_ref`` is asynchronous to
 both, and each signal that crosses from it passes a two-flop synchronizer
 (``sync_bit``). ``link_clk`` and ``axi_clk`` are ``clk_core`` and ``clk_axi``
 forwarded to the west edge, so that the link layers and the AXI master are
-clocked from the same roots as our registers.
+clocked from the same roots as the block's registers.
 
 Resets
 ======
@@ -354,8 +354,8 @@ The PLL comes from the analog team as a black box of 50 x 40 um. Its pins
 ``lock`` and ``clk_out`` are on its east side, and ``VDDA`` and ``VSSA`` on its
 west side. The default setting (REFDIV 2, FBDIV 17, BANDWIDTH 1) gives 850 MHz
 from the 100 MHz reference. Its control inputs must be static while it is in
-reset, and ``lock`` is asynchronous. We write its stub, simulation model, LEF
-and Liberty ourselves. The Liberty has no arcs from the control inputs, since
+reset, and ``lock`` is asynchronous. Its stub, simulation model, LEF
+and Liberty are the project's own. The Liberty has no arcs from the control inputs, since
 they are static, and the LEF obstructs M1 to M7 over the whole macro.
 
 Sequencer
@@ -504,8 +504,15 @@ the east end, so that a chain hops a short way to the next copy. Clock, reset,
 comes down, and each port's request, grant, departure and drop pins are spread
 over the rest.
 
+The lowest 2.16 um of the band above the port groups (eight rows) hold no
+cells: the floorplan removes those rows over the port groups' width before taps
+are placed. They carry the band's east-west traffic and the wires down to the
+port groups' north pins, and with the scheduler's request registers and the
+repairs' repeaters in them the global route ran over capacity on M4 there once
+the top was gated (run record "top-29 to top-30").
+
 The crossbar's two register stages are held in rows while the top is placed.
-Each input register goes into the lowest 12 rows of the band, above the port
+Each input register goes into the lowest 12 rows above that channel, above the port
 group pin that feeds it, with 1.35 um (one scan flop's width) kept free on each
 side for its hold buffers and pin wires, and each select register into 5 rows
 across its output's column, 35 um above the port groups. Left free, the placer lifted whole
@@ -515,8 +522,8 @@ again before the repairs and the legal placement.
 
 Signals use M2 to M6 inside the port groups and M2 to M7 at the top. M8 and M9
 carry power. The routing stage stops with an error when global routing leaves
-any congested gcell, at its first route and at the incremental route after
-its repairs, so detailed routing starts only from a global route without
+any congested gcell, at its first route and at a full route after its
+repairs, so detailed routing starts only from a global route without
 overflow (run record "top-22 to top-24").
 
 Clock tree
@@ -568,8 +575,24 @@ free registers, so a gated register sees one stage more, in the gate's place.
 Every later stage checks each clock sink against the gate that synthesis gave
 it. The trunk balance walks through gates, the SRAMs are tapped only from nets
 that clock buffers drive, and the port-register balance moves a gated
-register's gate, never the register. The top has no gates, because synthesis
-takes no enable behind the test clock multiplexers that every top clock passes.
+register's gate, never the register.
+
+The top is gated the same way. Synthesis takes no enable behind logic between a
+clock's source and its registers, and every top clock passes a test clock
+multiplexer, so for synthesis alone the constraints create the clocks on the
+outputs of the kept multiplexer wrappers (``SDC_CLOCK_ROOTS=mux_outputs``).
+That gives 70 gates over 1,058 of the top's 4,788 register bits: the
+scheduler's request matrix, select, port-code and grant words and free flags
+(482), each egress FIFO's low data word (32 each) and the crossbar's select
+registers (64). The scan stage
+drives their test enables from ``scan_en``. Synthesis groups a gate's
+registers by enable and bit, not by place, and the scheduler's request matrix
+spreads over up to 213 um of the band, so before the tree is built each gate
+whose registers span more than one leaf cluster (40 um) is copied by place:
+its registers are halved about the median of the longer side until each group
+spans 40 um or fewer, and each further group gets a copy of the gate on the
+same clock, enable and test enable, at the group's centre. The gate check takes
+a copy for its gate only after checking its enable and test enable.
 
 The registers on each interface's port paths are held within 25 ps of their own
 mean at SS and FF, which leaves room inside the sign-off port-skew bar. In the
@@ -589,8 +612,9 @@ the port group are stitched again by clock leaf once its tree is built. With str
 the small hold need at the register file inputs many times over (run record
 "top-20 and top-21"), and a repair that also padded ends above the margin added
 6,739 delay cells in one ECO (run record "top-22 to top-24"). Top-24 has 4,694
-hold buffers and top-28 2,221, and the port group 2,825 in pg-07 and 1,151 in
-pg-09 (run record "pg-08, pg-09 and top-25 to top-28").
+hold buffers, top-28 2,221 and top-30 2,319, and the port group 2,825 in pg-07
+and 1,151 in pg-09 (run records "pg-08, pg-09 and top-25 to top-28" and
+"Release 1.2.1").
 
 .. table:: Clock arrival from ``u_pll/clk_out`` at SS, flat check of top-24
 
@@ -615,7 +639,7 @@ Split between the levels
 The farthest ``clk`` pin, that of ``u_pg3``, lies about 520 um of trunk from the
 PLL. The top's part is set by the depth of its tree, since the pins are delayed
 so that the port groups' registers arrive with the top's own; the port group's
-part is set by its two trunks and the tree below them. We give the top 370 ps to
+part is set by its two trunks and the tree below them. The top gets 370 ps to
 each pin and the port group 225 ps from its pin to its last sink, which adds up
 to the 595 ps limit. The flat clock check
 holds each level to its share. The shares and their measured values are in the
@@ -625,7 +649,7 @@ Power
 =====
 
 The static drop limit is 3% of each core rail. A port group's drop adds to the
-top's, so we share it as 0.5% inside a port group and 2.5% at the top. The
+top's, so it is shared as 0.5% inside a port group and 2.5% at the top. The
 sign-off's static analysis uses the TT power of the testbench's workload run
 and the 0.7 V nominal supply, so the shares are 3.5 mV and 17.5 mV. A port
 group draws 25.46 mW on 16,891 um2 (about 1.5 W/mm2, pg-07) from a short grid
@@ -730,13 +754,13 @@ crossbar (three stages of 512 bits, with 512 16:1 selects), the egress units and
 the scheduler's 256 request bits.
 
 The specification counts cells as placed, with hold buffers, clock trees and
-scan, so we counted them at the first placement of both levels and set
-``CELLS`` to bring that total nearest 118,000. Without clock gates that was 48
+scan, so they were counted at the first placement of both levels and
+``CELLS`` set to bring that total nearest 118,000. Without clock gates that was 48
 (119,388 cells in pg-07 and top-24, against 129,398 at 64). The clock gates of
 release 1.2 took each port group's enable multiplexers out, and at 48 the port
 group's utilization fell to 52.8%, so ``CELLS`` is now 64, the end of the range
-nearest to the plan: 103,804 cells at the first placement in pg-09 and top-28
-(run record "Cell count and CELLS").
+nearest to the plan: 103,429 cells at the first placement in pg-09 and top-30,
+with the top gated too (run record "Cell count and CELLS").
 
 .. table:: Cells
 
@@ -744,8 +768,8 @@ nearest to the plan: 103,804 cells at the first placement in pg-09 and top-28
    level                 estimate  first placement  final
    ====================  ========  ===============  ===============
    ``louvar_pg``, each   25,000    17,651 (pg-09)   18,939 (pg-09)
-   ``louvar_sch`` alone  18,000    33,200 (top-28)  38,405 (top-28)
-   plane                 118,000   103,804          114,161
+   ``louvar_sch`` alone  18,000    32,825 (top-30)  38,410 (top-30)
+   plane                 118,000   103,429          114,166
    ====================  ========  ===============  ===============
 
 The difference from the first placement is clock trees, hold buffers (most of
@@ -818,7 +842,7 @@ Estimates
 =========
 
 The SRAMs and register files have typical timing views only, and the PLL's
-views are our own. Timing at these macros, the insertion delay to their clock
+views are the project's own. Timing at these macros, the insertion delay to their clock
 pins, and the power and static drop that rest on their stated powers are
 estimates. The wire delays used in "Partition budgets" are estimates, which the
 flat timing of both levels replaces. Results of each run are in ``runs/`` and the
