@@ -261,9 +261,9 @@ Bench runs are named by their plusargs, such as ``test=errors``.
        group has no ``test_mode`` port.
      - serious
      - Every gate's test enable is driven from ``scan_en``, at the scan
-       stage of the port group. The top has no gates.
-     - sign-off's gate simulation of the gated port group (every bench run),
-       ``check-scan``
+       stage of each level (the top's gates from release 1.2.1).
+     - sign-off's gate simulation of the gated netlists of both levels (every
+       bench run), ``check-scan``; release 1.2.1 run
    * - C2
      - The port-register balance moves registers onto a nearby leaf, the
        SRAM taps join the nearest leaf and the trunk balance walks buffers
