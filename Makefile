@@ -126,6 +126,7 @@ early-pg: $(PG)/4_place.odb
 # Top level
 
 -include flow/louvar_sch.mk
+include flow/eco.mk
 
 # Project
 

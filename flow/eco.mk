@@ -1,0 +1,46 @@
+# Release 1.3: functional ECO of the routed top
+
+.PHONY: eco-source eco-synth eco-base
+
+ECO := $(BUILD)/louvar_sch_eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(wildcard eco/*.diff)
+ECO_FROZEN := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv model/*.py model/Makefile))
+
+# Patched copy of the frozen tree
+# The frozen RTL, model and bench stay as they are; the patches apply to a copy.
+$(ECO_SRC)/applied: $(call digest,$(ECO_PATCHES) $(ECO_FROZEN))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for diff in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$diff || exit 1; \
+	done
+	touch $@
+
+eco-source: $(ECO_SRC)/applied
+
+# Synthesis of the patched RTL by the top's own synthesis script: the ECO's functional netlist
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+
+$(ECO)/synth/files.f: $(ECO_SRC)/applied
+	mkdir -p $(dir $@)
+	printf '%s\n' $(ECO_RTL) > $@
+
+$(ECO)/synth/synth.v: export SDC_CLOCK_ROOTS = mux_outputs
+$(ECO)/synth/synth.v: $(ECO)/synth/files.f $(call digest,$(TOP_SDC) tools/synth.tcl) | top-views $(TOP_REGFILE_LEF)
+	$(call synthesize,$(TOP_NAME),$(ECO)/synth/files.f,$(TOP_SDC),$(ECO)/synth,$(TOP_MACROS),$(TOP_REGFILE_LIB) $(TOP_LIBS_SS),rst_n rst_axi_n,clock_mux test_reset_gate)
+
+eco-synth: $(ECO)/synth/synth.v
+
+# Base of the ECO
+# The routed top of release 1.2.1, rebuilt by the frozen scripts, must be exactly top-30.
+ECO_BASE_DEF_MD5 := 0fa5ba6b43916866c8cfd82f9e65521f
+
+$(ECO)/base.txt: $(TOP)/7_final.odb
+	mkdir -p $(dir $@)
+	echo "$(ECO_BASE_DEF_MD5)  $(TOP)/7_final.def" | md5sum -c --status \
+	  || { echo "eco: the rebuilt top's final DEF is not top-30's (md5 $$(md5sum < $(TOP)/7_final.def))"; exit 1; }
+	md5sum $(TOP)/7_final.def > $@
+
+eco-base: $(ECO)/base.txt
