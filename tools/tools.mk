@@ -37,6 +37,11 @@ layout = mkdir -p $(dir $(2)) && \
 # $(call equivalence,TOP,FILE_LIST,BLACKBOXES,MACRO_LIBS,NETLIST,WORK,SCAN_OUTPUTS)
 equivalence = $(TOOLS_DIR)/equivalence.sh $(1) $(2) "$(strip $(3))" "$(strip $(4))" $(5) $(6) "$(strip $(7))"
 
+# Registers whose next state differs between two netlists of one level, against an expected list
+# $(call register_changes,TOP,FROZEN_NETLIST,PATCHED_NETLIST,CLOCKS,BLACKBOXES,MACRO_LIBS,EXPECTED,OUT,WORK)
+register_changes = $(TOOLS_DIR)/register_changes.sh $(1) $(2) $(3) "$(strip $(4))" "$(strip $(5))" \
+  "$(strip $(TOOLS_SS_LIBS) $(6))" $(7) $(8) $(9)
+
 check-tools:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
 	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
