@@ -44,3 +44,29 @@ $(ECO)/base.txt: $(TOP)/7_final.odb
 	md5sum $(TOP)/7_final.def > $@
 
 eco-base: $(ECO)/base.txt
+
+# Registers that the patch must cover, found by comparing the two syntheses
+include flow/eco_registers.mk
+
+# Layout ECO
+# Steps of their own name in a folder of their own; the base's routed repair keeps the name eco.
+ECO_ENV = $(TOP_ENV) BLOCK_DIR=$(ECO) ECO_BASE_DIR=$(TOP)
+ECO_FLOW := $(TOP_FLOW) flow/eco/setup.tcl
+
+# The steps follow the base and the register list by content.
+$(ECO)/4_route.odb: $(call digest,$(ECO)/base.txt $(ECO)/registers.txt flow/eco/patch.tcl flow/eco/logic.tcl $(ECO_FLOW))
+	$(call layout,flow/eco/patch.tcl,$(ECO)/logs/4_route.log,$(ECO_ENV))
+
+$(ECO)/5_repair.odb: $(ECO)/4_route.odb $(call digest,flow/eco/repair.tcl $(ECO_FLOW))
+	$(call layout,flow/eco/repair.tcl,$(ECO)/logs/5_repair.log,$(ECO_ENV))
+
+$(ECO)/7_final.odb: $(ECO)/5_repair.odb $(call digest,flow/eco/finish.tcl $(ECO_FLOW) scripts/merge_gds.sh scripts/gds_empty_cells.py)
+	$(call layout,flow/eco/finish.tcl,$(ECO)/logs/7_final.log,$(ECO_ENV))
+	cp $(TOP)/clock_gates.txt $(TOP)/scan_chains.txt $(ECO)/
+	MERGE_GDS=$(PG)/7_final.gds MERGE_EMPTY='fakeram.*|fakeregfile.*|louvar_pll' \
+	  scripts/merge_gds.sh $(TOP_NAME) $(ECO)/7_final.def $(ECO)/7_final.gds $(TOP_MACRO_LEFS)
+
+.PHONY: eco-patch eco-repair eco-finish
+eco-patch: $(ECO)/4_route.odb
+eco-repair: $(ECO)/5_repair.odb
+eco-finish: $(ECO)/7_final.odb

@@ -8,6 +8,20 @@ synth = "build/louvar_sch_eco/synth/synth.v"
 def = "build/louvar_sch_eco/7_final.def"
 gds = "build/louvar_sch_eco/7_final.gds"
 
+# Release 1.2.1's routed top, as make rebuilds it and checks it against top-30, is the ECO's start.
+# The patch removed no gate, so nothing is excepted.
+[frozen]
+start = "build/louvar_sch/7_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
 # Macros
 
 [[macro]]
