@@ -10,7 +10,9 @@ scheduling. L1 is a change of the pipeline that layout called for, reviewed in
 the same way before it went in. B1 is a fault that a bench check found after
 the RTL freeze, and B2 one that the gate simulation of release 1.0 found. H1 and H2 are faults
 of the hand-off set of release 1.1, and C1 to C5 come from the review of the clock gating and
-hold recovery of release 1.2. T1 to T5 name the run that applies each reset alone in
+hold recovery of release 1.2. E1 to E5 come from the review of the release 1.3 plan, which
+makes ``DROP_SUMMARY`` and revision 2 of ``ID`` as a functional ECO of release 1.2.1's routed
+top. T1 to T5 name the run that applies each reset alone in
 mid-traffic, with an access in the first cycle after it ends. The fixes are in the plan and the interface specification, and any
 later change to the architecture is reviewed the same way.
 
@@ -303,6 +305,63 @@ Bench runs are named by their plusargs, such as ``test=errors``.
      - ``check-reset-x-netlist`` on both gated netlists with every gate's
        latch unknown, and ``check-reset-x-netlist-fault`` (a gate's test
        enable left floating)
+   * - E1
+     - Mapping 0x02C changes the address decode that feeds ``wr_error`` and
+       ``rd_error``, and through them ``axi_bresp`` and ``axi_rresp``. An ECO
+       of the read data alone still answers SLVERR at 0x02C, and equivalence
+       fails at ``read_error`` and ``write_error``.
+     - serious
+     - The registers to patch are found by comparing every register's
+       next-state function in the two netlists, which gives
+       ``axi_rdata[15:0]``, ``read_error`` and ``write_error``.
+     - sign-off's equivalence of the ECO netlist against the patched
+       synthesis, and the bench's write to 0x02C answering OKAY in gate
+       simulation of the ECO netlist
+   * - E2
+     - Only register names match between the old and new netlists, so
+       copying each changed register's input cone brings the 16:1 counter
+       multiplexer and the read multiplexer of 16 bits in again, about 350 to
+       400 new cells with about 300 start cells removed, over the goal of 200
+       added.
+     - serious
+     - The patch is written at the gate level. Each ``axi_rdata`` input takes
+       its old value ORed with the summary bit under the 0x02C hit. That
+       gives the summary at 0x02C, which reads 0 in release 1.2.1, and
+       changes no other read. With the OR trees, both error decodes and the
+       ``ID`` constants it comes to about 110 cells, and equivalence proves
+       it.
+     - the frozen check's ``cells_added`` and ``cells_removed`` against the
+       ECO's goals, and equivalence
+   * - E3
+     - Repair after detailed routing leaves new buffers without wires. The OR
+       trees add a pin to each of the 256 counter nets, so about 290 nets are
+       rerouted, and the router also moves neighbouring wires and clock trunk
+       wires, so hold can move on paths that the patch does not touch
+       (release 1.2.1's top holds +5.5 ps at FF in shift).
+     - serious
+     - Repair runs inside the incremental global route, detailed placement
+       runs with every start cell locked, and the changed nets' wires are
+       destroyed before that route ends, followed by detailed route and fill.
+       The whole design is then timed on extracted parasitics and any miss is
+       repaired by the base's routed repair.
+     - sign-off's routing, LVS and slack on the ECO's top, and the flat check
+   * - E4
+     - The frozen placement item covers start cells only and compares fill
+       only under base layers, so an ``except`` entry for fill matches
+       nothing, and a name that matches nothing fails the frozen check.
+     - serious
+     - Only the removed gates are listed under ``except``.
+     - sign-off's frozen check on the ECO's top
+   * - E5
+     - The locked bench lists 0x02C among the unmapped offsets and expects
+       SLVERR on its read and write, and it expects ``ID`` = 0x4C53_4301 in
+       the AXI and test-mode runs. It already has twelve runs, the most that
+       sign-off takes, so the new checks cannot go into a run of their own.
+     - serious
+     - The bench patch in ``eco/`` edits those expectations and puts the new
+       checks into the existing runs.
+     - the bench on the patched RTL, and sign-off's design and bench checks
+       on the ECO's configuration
    * - T1
      - ``rst_n`` falls with cells in every queue and rises again.
      - reset
@@ -338,3 +397,11 @@ Bench runs are named by their plusargs, such as ``test=errors``.
        read returns the reset value, and the queues drain with every credit
        back.
      - ``test=testmode``
+
+The review of the release 1.3 plan also raised three lesser points. The base rebuilt from the
+frozen files must be shown equal to top-30 before the ECO runs, and ``make eco-base`` compares
+the MD5 of its final DEF with top-30's. Registers are matched between the two netlists
+without the cell-type suffix that synthesis appends, because the suffix differs between
+builds, and a register that is not matched fails equivalence. The base's routed repair is
+already the stage ``eco`` (``flow/top/eco.tcl``, ``6_eco.odb``, ``make eco-top``), so the
+functional ECO has a stage name and a build folder of its own (``build/louvar_sch_eco``).

@@ -471,3 +471,31 @@ extraction reads about 9% less capacitance than the router's. The check also fai
 missing clock, an unclocked register, or an unconstrained endpoint that the project's own
 constraints do not leave unconstrained in the flat check as well. ``make handoff-check-fault``
 shows that constraints without ``clk_axi`` fail it.
+
+Release 1.3
+===========
+
+Release 1.3 adds the register ``DROP_SUMMARY`` at 0x02C and revision 2 of ``ID``, as
+specified in the "Louvar-SCH interface", section Registers. It is made as a functional ECO of
+release 1.2.1's routed top. The ECO keeps the top's ports, pins, outline, clock tree and every
+placed cell that the patch does not replace, and the port group is not touched. A driver that
+must serve both releases can tell them apart by the low byte of ``ID``, which is 1 in release
+1.2.1 and 2 in release 1.3.
+
+An integrator must take these views of release 1.3 again:
+
+* the top's GDS, with the new cells and their wires
+* the top's final netlist
+* the top's SPEF and the joined SPEF of the plane at each corner, because the new wires and
+  the rerouted nets change the top's parasitics
+* the Liberty views of ``louvar_sch`` and its stand-alone SDC of each mode, if the release run
+  finds them different from release 1.2.1's
+* the manifest
+
+These stay as in release 1.2.1:
+
+* every view of ``louvar_pg``
+* the top's LEF, since the ECO keeps the pins, their order and the outline (sign-off's frozen
+  check); the run record "Release 1.3" compares the file with release 1.2.1's
+* the black-box stub of ``louvar_sch``, since no port changes
+* the PLL's views

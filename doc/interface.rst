@@ -390,8 +390,8 @@ are ignored. Bits not listed read as 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C53_4301
-     -
+     - 0x4C53_4302
+     - [31:8] 0x4C5343, [7:0] revision, 2 from release 1.3
    * - 0x004
      - ``CTRL``
      - RW
@@ -436,6 +436,11 @@ are ignored. Bits not listed read as 0 and ignore writes.
      - RO
      - ``CELLS``
      - [6:0] cells buffered per port
+   * - 0x02C
+     - ``DROP_SUMMARY``
+     - RO
+     - 0
+     - [15:0] bit p is 1 while ``DROP[p]`` is not 0
    * - 0x040 + 4p
      - ``DROP[p]``
      - RO, write clears
@@ -464,6 +469,21 @@ only. The other RW registers reset with the AXI domain, and the ``DROP``
 counters reset with the core domain. ``DROP[p]`` counts on the core clock and
 misses no drop, and a write with any data and any strobes clears it. The
 register values reach the core domain a few cycles after a write.
+
+``DROP_SUMMARY`` lets a driver find the ports that dropped cells in one read
+and then read and clear only their counters. It is read as ``DROP[p]`` is, at
+one core cycle between the read's acceptance and its response, and bit p is 1
+when ``DROP[p]`` is not 0 in that cycle. Clearing ``DROP[p]`` clears bit p,
+and a drop in the clear's core cycle leaves bit p at 1, as it leaves the
+counter at 1. A write to ``DROP_SUMMARY`` answers OKAY and changes nothing.
+The register follows the counters through every reset, so it is 0 after
+``rst_n``, a soft reset and a relock, and keeps its value through
+``rst_axi_n``.
+
+``DROP_SUMMARY`` and revision 2 of ``ID`` are present from release 1.3 on. In
+release 1.2.1 and earlier, offset 0x02C is unmapped and answers SLVERR, and
+``ID`` reads 0x4C53_4301, so a driver can tell from ``ID`` whether the
+register is there.
 
 AXI4-Lite
 ---------
@@ -513,6 +533,23 @@ A drop and the clear of its counter
    read's acceptance and its response, and whether a drop in that window is
    included is free.
 
+A summary read and a drop or a clear
+   A read of ``DROP_SUMMARY`` takes all 16 bits in the same core cycle.
+   Whether a drop, or the clear of a counter, between the read's acceptance and
+   its response is seen is free, as it is for a read of ``DROP[p]``.
+
+   The summary and ``DROP[p]`` are read in separate transactions, at different
+   core cycles, and can differ. A drop between the two reads gives bit p at 0
+   and ``DROP[p]`` not 0. Bit p at 1 and then ``DROP[p]`` at 0 takes a clear
+   of ``DROP[p]`` or a core reset between them.
+
+   A counted drop holds bit p at 1 until its counter is cleared or the core
+   domain is reset. A driver that reads the summary, and then reads and clears
+   ``DROP[p]`` for each bit that is 1, therefore finds every port that has
+   dropped cells. The drops that fall after its read of ``DROP[p]`` and before
+   the clear's core cycle are cleared without being read, as they are when
+   ``DROP[p]`` is read and cleared without the summary.
+
 A relock write with a response held and a read pending
    After the write to ``PLL_CMD`` executes, ``axi_awready``, ``axi_wready`` and
    ``axi_arready`` stay low. A read accepted before or with it still returns
@@ -544,10 +581,11 @@ Resets section. At the ports it is seen as follows.
      - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
        ``axi_rvalid``
      - registers at their defaults except ``PLL_CFG``, no relock, no cell lost,
-       ``DROP`` counts kept
+       ``DROP`` counts and ``DROP_SUMMARY`` kept
    * - ``CTRL.SOFT_RESET``
      - ``in_ready``, ``in_credit``, ``eg_valid``, ``eg_ready``
-     - ``DROP`` counts are 0, the link layer gets ``CELLS`` credits
+     - ``DROP`` counts and ``DROP_SUMMARY`` are 0, the link layer gets
+       ``CELLS`` credits
    * - relock
      - all ready and valid outputs
      - the staged setting is applied, the link layer gets ``CELLS`` credits

@@ -34,7 +34,7 @@ counters 256, scheduler 118, AXI block and registers 140, crossbar 16, PLL seque
 1; 951 of them with a synchronous reset); the note names no reason for most of them, and that
 was not traced further.
 
-The same work found two faults of the constraints as synthesis read them. gatesyn reports a
+The same work found two faults of the constraints as synthesis read them. Synthesis reports a
 command that fails inside an ``if`` block as a warning and skips the rest of that block.
 Before mapping, the multiplexer wrappers have no cells, so ``clock_mux_output`` raised an
 error: ``clk_axi`` was never created, the rest of the clock block (``clk_ref``, the forwarded
@@ -42,7 +42,7 @@ clocks) was skipped, and the block of port delays and exceptions stopped at the 
 which name ``clk_axi``. In release 1.2's synthesis only ``clk_core`` existed, the AXI domain's
 207 registers were untimed and the resets and crossings unbounded. With every clock created at
 the wrappers, the same block stopped further on, at the hold exception from the PLL's
-``lock``, which gatesyn refuses. The synthesis branch now creates every clock at the wrappers,
+``lock``, which synthesis refuses. The synthesis branch now creates every clock at the wrappers,
 and the hold exception on ``lock`` is left out in synthesis, which times no hold; sign-off and
 layout read the file as before. Synthesis meets its estimate with 19 ps to spare (21,110 cells
 by its own count; 22,045 in release 1.2, with its multiplexers).
