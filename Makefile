@@ -157,7 +157,9 @@ ci:
 	$(MAKE) unit
 	$(MAKE) unit-fault
 	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_pg
-	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_sch
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/louvar_sch
+	$(MAKE) eco-source
+	$(SIGNOFF) run signoff/louvar_sch_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_sch_eco
 	$(MAKE) place-pg
 	$(MAKE) equivalence-pg
 	$(MAKE) early-pg
@@ -172,7 +174,11 @@ ci:
 	$(MAKE) check-clock-gates-fault-top
 	$(MAKE) finish-top
 	$(MAKE) check-clock-gates-copy-fault-top
-	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only equiv --out $(CI_OUT)/equiv_louvar_sch
+	$(MAKE) eco-base-fault
+	$(MAKE) eco-registers
+	$(MAKE) eco-registers-fault
+	$(MAKE) eco-finish
+	$(SIGNOFF) run signoff/louvar_sch_eco.toml -j $(THREADS) --only equiv,frozen --out $(CI_OUT)/equiv_louvar_sch_eco
 
 # A release records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
@@ -180,9 +186,9 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) finish-pg
 	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) finish-top
-	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-finish
+	$(SIGNOFF) run signoff/louvar_sch_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) $(SIGNOFF_CHECKS)
 
 clean:
-	rm -rf $(PG) $(BUILD)/louvar_sch $(BUILD)/signoff $(CI_OUT)
+	rm -rf $(PG) $(BUILD)/louvar_sch $(ECO) $(BUILD)/signoff $(CI_OUT)

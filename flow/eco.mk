@@ -1,6 +1,6 @@
 # Release 1.3: functional ECO of the routed top
 
-.PHONY: eco-source eco-synth eco-base
+.PHONY: eco-source eco-synth eco-base eco-base-fault
 
 ECO := $(BUILD)/louvar_sch_eco
 ECO_SRC := $(ECO)/src
@@ -36,12 +36,23 @@ eco-synth: $(ECO)/synth/synth.v
 # Base of the ECO
 # The routed top of release 1.2.1, rebuilt by the frozen scripts, must be exactly top-30.
 ECO_BASE_DEF_MD5 := 0fa5ba6b43916866c8cfd82f9e65521f
+# $(call check_base,DEF)
+check_base = echo "$(ECO_BASE_DEF_MD5)  $(1)" | md5sum -c --status \
+  || { echo "eco: $(1) is not top-30's final DEF (md5 $$(md5sum < $(1) | cut -d' ' -f1))"; false; }
 
 $(ECO)/base.txt: $(TOP)/7_final.odb
 	mkdir -p $(dir $@)
-	echo "$(ECO_BASE_DEF_MD5)  $(TOP)/7_final.def" | md5sum -c --status \
-	  || { echo "eco: the rebuilt top's final DEF is not top-30's (md5 $$(md5sum < $(TOP)/7_final.def))"; exit 1; }
+	$(call check_base,$(TOP)/7_final.def)
 	md5sum $(TOP)/7_final.def > $@
+
+# A copy of the base with one placed cell moved by a site must fail the same check.
+eco-base-fault: $(TOP)/7_final.odb
+	mkdir -p $(ECO)/base_fault
+	$(PYTHON) tests/cases/eco_base_fault.py $(TOP)/7_final.def $(ECO)/base_fault/7_final.def
+	if $(call check_base,$(ECO)/base_fault/7_final.def); then \
+	  echo "base check passed a changed DEF"; exit 1; \
+	fi
+	echo "ECO BASE FAULT PASS: a base with one cell moved fails"
 
 eco-base: $(ECO)/base.txt
 
@@ -70,3 +81,6 @@ $(ECO)/7_final.odb: $(ECO)/5_repair.odb $(call digest,flow/eco/finish.tcl $(ECO_
 eco-patch: $(ECO)/4_route.odb
 eco-repair: $(ECO)/5_repair.odb
 eco-finish: $(ECO)/7_final.odb
+
+# Checks of the ECO's own that sign-off needs
+SIGNOFF_CHECKS += eco-base-fault eco-registers-fault
