@@ -1,7 +1,16 @@
 # The project's own checks on the final databases of both levels
 
-.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-lock-fault check-gates-fault check-clocks joined-spef joined-spef-signoff check-slvt check-partitions check-reset-x check-scan check-vdda \
+.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-drop-read-fault check-lock-fault check-gates-fault \
+        check-clocks joined-spef joined-spef-signoff check-slvt check-slvt-fault check-partitions check-partitions-fault \
+        check-reset-x check-reset-x-fault check-scan check-scan-fault check-vdda check-vdda-fault \
+        check-keepout-final check-keepout-final-fault check-clock-gates-final check-clock-gates-final-fault \
         check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault
+
+# Final layout of the top
+# Release 1.3's top is the functional ECO of the routed base, so the checks and the hand-off read
+# its finish files and its own sign-off run. The base's stages stay in $(TOP).
+FINAL_TOP := $(ECO)
+FINAL_TOP_SIGNOFF := louvar_sch_eco
 
 CHECKS_DIR := $(BUILD)/checks
 STA ?= sta
@@ -10,14 +19,17 @@ CHECK_MACRO_LIBS = $(TOP_REGFILE_LIB) $(PG_MACRO_LIBS) macros/louvar_pll/louvar_
 FLAT_CORNERS := SS FF
 FLAT_COPIES := u_pg0 u_pg1 u_pg2 u_pg3
 PARASITICS := $(BUILD)/parasitics
-CHECK_FINAL = $(PG)/7_final.v $(TOP)/7_final.v $(foreach corner,$(FLAT_CORNERS),$(PARASITICS)/router_$(corner).spef)
-CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP) PG_DIR=$(PG) SDC_FILE=$(TOP_SDC) \
+CHECK_FINAL = $(PG)/7_final.v $(FINAL_TOP)/7_final.v $(foreach corner,$(FLAT_CORNERS),$(PARASITICS)/router_$(corner).spef)
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(FINAL_TOP) PG_DIR=$(PG) SDC_FILE=$(TOP_SDC) \
   MACRO_LEFS="$(CHECK_MACRO_LEFS)" MACRO_LIBS="$(CHECK_MACRO_LIBS)"
 
 own-checks:
 	status=0; \
-	for check in check-flat check-flat-fault check-flat-unjoined-fault check-lock-fault check-gates-fault check-clocks check-slvt check-partitions check-reset-x check-scan check-vdda \
-	    check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault; do \
+	for check in check-flat check-flat-fault check-flat-unjoined-fault check-drop-read-fault check-lock-fault check-gates-fault \
+	    check-clocks check-slvt check-slvt-fault check-partitions check-partitions-fault check-reset-x check-reset-x-fault \
+	    check-scan check-scan-fault check-vdda check-vdda-fault check-keepout-final check-keepout-final-fault \
+	    check-clock-gates-final check-clock-gates-final-fault check-power-sources check-power-sources-fault \
+	    check-reset-x-netlist check-reset-x-netlist-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -26,16 +38,16 @@ own-checks:
 # Each level's finish stage writes its SPEF once for each corner. Both levels' parts of every net
 # that crosses a partition's boundary are joined at the partition pin into one SPEF of the plane
 # for each corner, from the router's extraction and, after a sign-off run, from sign-off's.
-$(PARASITICS)/router_%.spef: $(TOP)/7_final_%.spef $(PG)/7_final_%.spef $(call digest,scripts/join_spef.py)
+$(PARASITICS)/router_%.spef: $(FINAL_TOP)/7_final_%.spef $(PG)/7_final_%.spef $(call digest,scripts/join_spef.py)
 	mkdir -p $(dir $@)
-	$(PYTHON) scripts/join_spef.py --top $(TOP)/7_final_$*.spef --partition $(PG)/7_final_$*.spef \
+	$(PYTHON) scripts/join_spef.py --top $(FINAL_TOP)/7_final_$*.spef --partition $(PG)/7_final_$*.spef \
 	  --copies $(FLAT_COPIES) --corner $* --out $@
 
 SIGNOFF_PARASITICS = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
-$(PARASITICS)/signoff_%.spef: $(call SIGNOFF_PARASITICS,louvar_sch,%) $(call SIGNOFF_PARASITICS,louvar_pg,%) \
+$(PARASITICS)/signoff_%.spef: $(call SIGNOFF_PARASITICS,$(FINAL_TOP_SIGNOFF),%) $(call SIGNOFF_PARASITICS,louvar_pg,%) \
     $(call digest,scripts/join_spef.py)
 	mkdir -p $(dir $@)
-	$(PYTHON) scripts/join_spef.py --top $(call SIGNOFF_PARASITICS,louvar_sch,$*) \
+	$(PYTHON) scripts/join_spef.py --top $(call SIGNOFF_PARASITICS,$(FINAL_TOP_SIGNOFF),$*) \
 	  --partition $(call SIGNOFF_PARASITICS,louvar_pg,$*) --copies $(FLAT_COPIES) --corner $* --out $@
 
 joined-spef: $(foreach corner,$(FLAT_CORNERS),$(PARASITICS)/router_$(corner).spef)
@@ -55,14 +67,15 @@ flat_session = mkdir -p $(dir $(1)) && \
   || { tail -40 $(1).out; false; } && \
   { ! grep -E "^Warning (36[0-9]|471):" $(1).out || { echo "flat check: a constraint in $(1).out matches nothing"; false; }; }
 
+# The functional sessions also time the drop counters' read path into the AXI read data.
 check-flat: $(CHECK_FINAL)
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for session in func:SS func:FF shift:SS shift:FF; do \
-	  mode=$${session%:*}; corner=$${session#*:}; budgets=; test $$mode = func && budgets=budgets; \
+	  mode=$${session%:*}; corner=$${session#*:}; functional=; test $$mode = func && functional="budgets drop_read"; \
 	  $(call flat_session,$(CHECKS_DIR)/flat_$${mode}_$${corner}.log,\
 	    $(CHECK_ENV) FLAT_SPEF=$(PARASITICS)/router_$$corner.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	    CHECKS="slack lock gates $$budgets") || status=1; \
+	    CHECKS="slack lock gates $$functional") || status=1; \
 	  grep -h "^FIGURE\|^FAIL\|^FLAT\|^PATH\|^BUDGET" $(CHECKS_DIR)/flat_$${mode}_$${corner}.log.out; \
 	done; \
 	test $$status -eq 0 && echo "CHECK FLAT TIMING PASS" || { echo "CHECK FLAT TIMING FAIL"; exit 1; }
@@ -84,11 +97,11 @@ check-flat-fault: $(CHECK_FINAL)
 # each level's own SPEF gives it. These sessions also give the clock arrival and port-group slack
 # that the unjoined parasitics give.
 UNJOINED := $(CHECKS_DIR)/cases/unjoined
-check-flat-unjoined-fault: $(PG)/7_final.v $(TOP)/7_final.v \
-    $(foreach corner,$(FLAT_CORNERS),$(TOP)/7_final_$(corner).spef $(PG)/7_final_$(corner).spef)
+check-flat-unjoined-fault: $(PG)/7_final.v $(FINAL_TOP)/7_final.v \
+    $(foreach corner,$(FLAT_CORNERS),$(FINAL_TOP)/7_final_$(corner).spef $(PG)/7_final_$(corner).spef)
 	mkdir -p $(UNJOINED)
 	for corner in $(FLAT_CORNERS); do \
-	  $(PYTHON) tests/cases/unjoined_spef.py --top $(TOP)/7_final_$$corner.spef --partition $(PG)/7_final_$$corner.spef \
+	  $(PYTHON) tests/cases/unjoined_spef.py --top $(FINAL_TOP)/7_final_$$corner.spef --partition $(PG)/7_final_$$corner.spef \
 	    --copies $(FLAT_COPIES) --out $(UNJOINED)/router_$$corner.spef || exit 1; \
 	  if $(call flat_session,$(UNJOINED)/flat_func_$${corner}.log,\
 	      $(CHECK_ENV) FLAT_SPEF=$(UNJOINED)/router_$$corner.spef CHECK_MODE=func CHECK_CORNER=$$corner \
@@ -99,6 +112,19 @@ check-flat-unjoined-fault: $(PG)/7_final.v $(TOP)/7_final.v \
 	  grep -q "^FAIL [0-9]* drivers with loads outside their parasitics" $(UNJOINED)/flat_func_$${corner}.log.out || exit 1; \
 	done
 	echo "CHECK FLAT UNJOINED FAULT PASS: the flat check fails the unjoined parasitics at $(FLAT_CORNERS)"
+
+# The read path report must fail on constraints that cut the drop counters from the read data.
+check-drop-read-fault: $(CHECK_FINAL)
+	mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/clock_fault_sdc.py $(TOP_SDC) $(CHECKS_DIR)/cases/drop_read_cut.sdc --cut-drop-read
+	if $(call flat_session,$(CHECKS_DIR)/drop_read_fault.log,\
+	    $(CHECK_ENV) FLAT_SPEF=$(PARASITICS)/router_SS.spef SDC_FILE=$(CHECKS_DIR)/cases/drop_read_cut.sdc \
+	    CHECK_MODE=func CHECK_CORNER=SS CHECKS=drop_read); then \
+	  echo "read path report passed constraints without a path from the drop counters"; exit 1; \
+	fi
+	grep -h "^FAIL\|^FLAT" $(CHECKS_DIR)/drop_read_fault.log.out
+	grep -q "^FAIL no timed setup path from the drop counters" $(CHECKS_DIR)/drop_read_fault.log.out
+	echo "CHECK DROP READ FAULT PASS: constraints that cut the drop counters' read path fail"
 
 # The lock report must fail on constraints without the lock bound.
 check-lock-fault: $(CHECK_FINAL)
@@ -136,69 +162,193 @@ check-clocks: $(CHECK_FINAL)
 	done; \
 	test $$status -eq 0 && echo "CHECK CLOCKS PASS" || { echo "CHECK CLOCKS FAIL"; exit 1; }
 
-# SLVT share over both levels
-check-slvt: $(PG)/7_final.v $(TOP)/7_final.v
-	$(PYTHON) scripts/check_slvt.py --top $(TOP)/7_final.v --partition $(PG)/7_final.v
+# SLVT share over both levels, and a partition with 60% of its RVT and LVT cells made SLVT, which
+# must fail
+check-slvt: $(PG)/7_final.v $(FINAL_TOP)/7_final.v
+	$(PYTHON) scripts/check_slvt.py --top $(FINAL_TOP)/7_final.v --partition $(PG)/7_final.v
+
+check-slvt-fault: $(PG)/7_final.v $(FINAL_TOP)/7_final.v
+	mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/vt_swap.py $(PG)/7_final.v $(CHECKS_DIR)/cases/louvar_pg_slvt.v --share 0.6
+	if $(PYTHON) scripts/check_slvt.py --top $(FINAL_TOP)/7_final.v --partition $(CHECKS_DIR)/cases/louvar_pg_slvt.v \
+	    > $(CHECKS_DIR)/cases/slvt_fault.log; then \
+	  echo "SLVT check passed a partition with 60% of its RVT and LVT cells made SLVT"; exit 1; \
+	fi
+	grep -h "^FIGURE slvt_share\|^CHECK" $(CHECKS_DIR)/cases/slvt_fault.log
+	grep -q "^CHECK SLVT FAIL" $(CHECKS_DIR)/cases/slvt_fault.log
+	echo "CHECK SLVT FAULT PASS: a partition with 60% of its RVT and LVT cells made SLVT fails"
 
 # Partition utilization and the channels between partitions
-check-partitions: $(PG)/7_final.def $(TOP)/7_final.def
-	$(PYTHON) scripts/check_partitions.py --top-def $(TOP)/7_final.def --partition-def $(PG)/7_final.def \
+check-partitions: $(PG)/7_final.def $(FINAL_TOP)/7_final.def
+	$(PYTHON) scripts/check_partitions.py --top-def $(FINAL_TOP)/7_final.def --partition-def $(PG)/7_final.def \
 	  --partition-lef $(PG_VIEWS)/louvar_pg.lef --macro-lefs $(CHECK_MACRO_LEFS)
 
+# A top with the last partition moved 20 um east, and a partition with its top 100 rows dropped,
+# must each fail.
+PARTITIONS_FAULT := $(CHECKS_DIR)/cases/partitions
+
+check-partitions-fault: $(PG)/7_final.def $(FINAL_TOP)/7_final.def
+	mkdir -p $(PARTITIONS_FAULT)
+	$(PYTHON) tests/cases/floorplan_fault.py $(FINAL_TOP)/7_final.def $(PARTITIONS_FAULT)/moved.def --move u_pg3 20
+	$(PYTHON) tests/cases/floorplan_fault.py $(PG)/7_final.def $(PARTITIONS_FAULT)/rows.def --drop-rows 100
+	if $(PYTHON) scripts/check_partitions.py --top-def $(PARTITIONS_FAULT)/moved.def --partition-def $(PG)/7_final.def \
+	    --partition-lef $(PG_VIEWS)/louvar_pg.lef --macro-lefs $(CHECK_MACRO_LEFS) > $(PARTITIONS_FAULT)/moved.log; then \
+	  echo "partition check passed a partition moved 20 um east"; exit 1; \
+	fi
+	grep -h "^FAIL\|^CHECK" $(PARTITIONS_FAULT)/moved.log
+	grep -q "^FAIL channel 2 to 3" $(PARTITIONS_FAULT)/moved.log
+	if $(PYTHON) scripts/check_partitions.py --top-def $(FINAL_TOP)/7_final.def --partition-def $(PARTITIONS_FAULT)/rows.def \
+	    --partition-lef $(PG_VIEWS)/louvar_pg.lef --macro-lefs $(CHECK_MACRO_LEFS) > $(PARTITIONS_FAULT)/rows.log; then \
+	  echo "partition check passed a partition with 100 rows dropped"; exit 1; \
+	fi
+	grep -h "^FAIL\|^CHECK" $(PARTITIONS_FAULT)/rows.log
+	grep -q "^FAIL partition utilization" $(PARTITIONS_FAULT)/rows.log
+	echo "CHECK PARTITIONS FAULT PASS: a moved partition and a partition with rows dropped fail"
+
 # Four-state reset of the top's RTL
+# The RTL is the patched copy of the ECO (make eco-source), file for file as the frozen tree.
 include tools/simulate.mk
 include flow/reset_x.mk
 
-RESET_X_FILES = rtl/louvar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
-  $(sort $(wildcard rtl/pg/*.sv)) macros/louvar_pll/louvar_pll_model.sv macros/sram/fakeram_256x128.v \
-  macros/sram/fakeregfile_128x64.v flow/checks/reset_x_tb.sv
+RESET_X_RTL := $(ECO_SRC)/rtl
+RESET_X_FILES = $(patsubst rtl/%,$(RESET_X_RTL)/%,rtl/louvar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/pg/*.sv))) \
+  macros/louvar_pll/louvar_pll_model.sv macros/sram/fakeram_256x128.v macros/sram/fakeregfile_128x64.v \
+  flow/checks/reset_x_tb.sv
 
-check-reset-x: $(RESET_X_FILES)
+check-reset-x: $(ECO_SRC)/applied flow/checks/reset_x_tb.sv
 	mkdir -p $(CHECKS_DIR)
 	printf '%s\n' $(RESET_X_FILES) > $(CHECKS_DIR)/reset_x.f
 	$(call simulate,$(CHECKS_DIR)/reset_x.f,reset_x_tb,$(CHECKS_DIR)/reset_x.log)
+
+# An egress unit that never clears eg_valid must fail. The RTL as it is must pass first.
+RESET_X_FAULT := $(CHECKS_DIR)/cases/reset_x
+
+check-reset-x-fault: check-reset-x
+	$(PYTHON) tests/cases/reset_x_fault.py $(CHECKS_DIR)/reset_x.f $(RESET_X_FAULT) --source $(RESET_X_RTL)/top/egress.sv
+	if ( $(call simulate,$(RESET_X_FAULT)/reset_x_fault.f,reset_x_tb,$(RESET_X_FAULT)/reset_x.log) ); then \
+	  echo "reset check passed an egress unit that never clears eg_valid"; exit 1; \
+	fi
+	grep -q "CHECK RESET X FAIL: [0-9]* unknown samples on control outputs" $(RESET_X_FAULT)/reset_x.log
+	echo "CHECK RESET X FAULT PASS: an egress unit that never clears eg_valid fails"
 
 # Shift through every chain of the routed netlists. The kit models RVT cells only, so the LVT
 # and SLVT models are renamed copies, and fill, decap and tap cells get empty modules.
 SCAN_DIR := $(CHECKS_DIR)/scan
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 
-check-scan: $(PG)/7_final.v $(TOP)/7_final.v flow/checks/scan_shift_tb.sv
+check-scan: $(PG)/7_final.v $(FINAL_TOP)/7_final.v flow/checks/scan_shift_tb.sv
 	mkdir -p $(SCAN_DIR)
-	$(PYTHON) scripts/scan_chains.py --top $(TOP)/7_final.v --partition $(PG)/7_final.v --out $(SCAN_DIR)/chains.svh
+	$(PYTHON) scripts/scan_chains.py --top $(FINAL_TOP)/7_final.v --partition $(PG)/7_final.v --out $(SCAN_DIR)/chains.svh
 	for model in $(CELL_MODELS); do \
 	  cp $$model $(SCAN_DIR)/; \
 	  for flavour in L SL; do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(SCAN_DIR)/$$(basename $$model .v)_$$flavour.v; \
 	  done; \
 	done
-	grep -ohE "^\s+(FILLER|DECAP|TAPCELL)\w+" $(PG)/7_final.v $(TOP)/7_final.v | sort -u \
+	grep -ohE "^\s+(FILLER|DECAP|TAPCELL)\w+" $(PG)/7_final.v $(FINAL_TOP)/7_final.v | sort -u \
 	  | awk '{ print "module " $$1 "; endmodule" }' > $(SCAN_DIR)/physical.v
 	ls $(SCAN_DIR)/asap7sc7p5t_*.v > $(SCAN_DIR)/scan.f
 	printf '%s\n' $(SCAN_DIR)/physical.v macros/sram/fakeram_256x128.v macros/sram/fakeregfile_128x64.v \
-	  macros/louvar_pll/louvar_pll_model.sv $(PG)/7_final.v $(TOP)/7_final.v +incdir+$(SCAN_DIR) \
+	  macros/louvar_pll/louvar_pll_model.sv $(PG)/7_final.v $(FINAL_TOP)/7_final.v +incdir+$(SCAN_DIR) \
 	  flow/checks/scan_shift_tb.sv >> $(SCAN_DIR)/scan.f
 	$(call simulate_netlist,$(SCAN_DIR)/scan.f,scan_shift_tb,$(SCAN_DIR)/scan.log)
 
-# Drop on the PLL supply from the top's sign-off run, and its isolation from the core grid
-SIGNOFF_IR := $(BUILD)/signoff/louvar_sch/ir
+# A top netlist with one scan flop's scan input tied low must fail against the chains of the
+# netlist as built, which must pass first.
+SCAN_FAULT := $(SCAN_DIR)/fault
+
+check-scan-fault: check-scan
+	mkdir -p $(SCAN_FAULT)
+	$(PYTHON) tests/cases/scan_fault.py $(FINAL_TOP)/7_final.v $(SCAN_FAULT)/louvar_sch.v
+	sed 's|^$(FINAL_TOP)/7_final.v$$|$(SCAN_FAULT)/louvar_sch.v|' $(SCAN_DIR)/scan.f > $(SCAN_FAULT)/scan.f
+	grep -qx "$(SCAN_FAULT)/louvar_sch.v" $(SCAN_FAULT)/scan.f
+	if ( $(call simulate_netlist,$(SCAN_FAULT)/scan.f,scan_shift_tb,$(SCAN_FAULT)/scan.log) ); then \
+	  echo "scan check passed a chain with a scan input tied low"; exit 1; \
+	fi
+	grep -q "CHECK SCAN FAIL: [0-9]* faults" $(SCAN_FAULT)/scan.log
+	echo "CHECK SCAN FAULT PASS: a chain with a scan input tied low fails"
+
+# Drop on the PLL supply from the top's sign-off run
+SIGNOFF_IR := $(BUILD)/signoff/$(FINAL_TOP_SIGNOFF)/ir
 
 check-vdda:
 	$(PYTHON) scripts/check_vdda.py --ir-dir $(SIGNOFF_IR) --net VDDA
-	$(OPENROAD) -python -exit scripts/check_pll_keepout.py --def $(TOP)/7_final.def \
+
+# A drop report over the limit, and one whose net also feeds a core cell, must each fail.
+VDDA_FAULT := $(CHECKS_DIR)/cases/vdda
+
+check-vdda-fault:
+	$(PYTHON) tests/cases/vdda_report.py $(VDDA_FAULT)/drop --drop-mv 15
+	if $(PYTHON) scripts/check_vdda.py --ir-dir $(VDDA_FAULT)/drop --net VDDA > $(VDDA_FAULT)/drop.log; then \
+	  echo "VDDA check passed a 15 mV drop"; exit 1; \
+	fi
+	grep -q "^CHECK VDDA FAIL" $(VDDA_FAULT)/drop.log
+	$(PYTHON) tests/cases/vdda_report.py $(VDDA_FAULT)/stranger --drop-mv 2 --stranger
+	if $(PYTHON) scripts/check_vdda.py --ir-dir $(VDDA_FAULT)/stranger --net VDDA > $(VDDA_FAULT)/stranger.log; then \
+	  echo "VDDA check passed a core cell on the PLL supply"; exit 1; \
+	fi
+	grep -q "the net also feeds" $(VDDA_FAULT)/stranger.log
+	echo "CHECK VDDA FAULT PASS: a 15 mV drop and a core cell on the PLL supply fail"
+
+# PLL keep-out and the PLL supply's isolation from the core grid on the final top, and a
+# planted fault of each kind, which must fail
+KEEPOUT_FAULT := $(CHECKS_DIR)/cases/keepout
+
+check-keepout-final: $(FINAL_TOP)/7_final.def
+	$(OPENROAD) -python -exit scripts/check_pll_keepout.py --def $(FINAL_TOP)/7_final.def \
 	  --lef $(TOP_KIT_LEFS) $(TOP_MACRO_LEFS)
 
-# The sign-off configuration holds a copy of the top's feed points. It must equal what the power
-# grid stage wrote, and a copy with one point moved must fail.
+check-keepout-final-fault: $(FINAL_TOP)/7_final.def
+	mkdir -p $(KEEPOUT_FAULT)
+	for fault in cell wire short; do \
+	  $(OPENROAD) -python -exit tests/cases/pll_keepout_fault.py --def $(FINAL_TOP)/7_final.def \
+	    --lef $(TOP_KIT_LEFS) $(TOP_MACRO_LEFS) --fault $$fault --out $(KEEPOUT_FAULT)/$$fault.def || exit 1; \
+	  if $(OPENROAD) -python -exit scripts/check_pll_keepout.py --def $(KEEPOUT_FAULT)/$$fault.def \
+	      --lef $(TOP_KIT_LEFS) $(TOP_MACRO_LEFS) > $(KEEPOUT_FAULT)/$$fault.log 2>&1; then \
+	    echo "keep-out check passed a planted $$fault fault"; exit 1; \
+	  fi; \
+	  grep -q "^PLL KEEPOUT FAIL" $(KEEPOUT_FAULT)/$$fault.log || exit 1; \
+	done
+	echo "CHECK KEEPOUT FAULT PASS: a planted cell, wire and short each fail"
+
+# Every clock sink of the final top behind the gate that synthesis gave it
+# The ECO adds no register, so the list is the base's own, and a copy with one register moved
+# under another gate must fail.
+CLOCK_GATES_FINAL_ENV = $(TOP_ENV) BLOCK_DIR=$(FINAL_TOP) CHECK_STAGE=7_final
+
+check-clock-gates-final: $(FINAL_TOP)/7_final.odb
+	cmp $(TOP)/clock_gates.txt $(FINAL_TOP)/clock_gates.txt
+	$(call layout,flow/common/clock_gates_check.tcl,$(CHECKS_DIR)/clock_gates_final.log,$(CLOCK_GATES_FINAL_ENV))
+
+check-clock-gates-final-fault: $(FINAL_TOP)/7_final.odb
+	if $(call layout,tests/cases/clock_gate_moved.tcl,$(CHECKS_DIR)/clock_gates_final_fault.log,$(CLOCK_GATES_FINAL_ENV)); then \
+	  echo "clock gate check passed a register moved under another gate"; exit 1; \
+	fi
+	grep -q "is clocked behind" $(CHECKS_DIR)/clock_gates_final_fault.log
+	echo "CHECK CLOCK GATES FINAL FAULT PASS: a register moved under another gate fails"
+
+# The sign-off configurations of the base and of the ECO, whose grid is the base's, each hold a
+# copy of the top's feed points. Each must equal what the power grid stage wrote, and must fail
+# against a copy with one point moved.
+POWER_SOURCE_CONFIGS := $(sort signoff/louvar_sch.toml signoff/$(FINAL_TOP_SIGNOFF).toml)
+
 check-power-sources: $(TOP)/2_pdn.odb
-	$(PYTHON) scripts/check_power_sources.py --grid $(TOP)/power_sources.toml --config signoff/louvar_sch.toml
+	status=0; \
+	for config in $(POWER_SOURCE_CONFIGS); do \
+	  echo "$$config:"; \
+	  $(PYTHON) scripts/check_power_sources.py --grid $(TOP)/power_sources.toml --config $$config || status=1; \
+	done; \
+	exit $$status
 
 check-power-sources-fault: $(TOP)/2_pdn.odb
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON) tests/cases/power_sources_fault.py --grid $(TOP)/power_sources.toml --out $(CHECKS_DIR)/power_sources_fault.toml
-	if $(PYTHON) scripts/check_power_sources.py --grid $(CHECKS_DIR)/power_sources_fault.toml \
-	    --config signoff/louvar_sch.toml > $(CHECKS_DIR)/power_sources_fault.log; then \
-	  echo "power source check passed a moved feed point"; exit 1; \
-	fi
-	grep "^FAIL" $(CHECKS_DIR)/power_sources_fault.log
-	echo "CHECK POWER SOURCES FAULT PASS: a moved feed point fails"
+	for config in $(POWER_SOURCE_CONFIGS); do \
+	  if $(PYTHON) scripts/check_power_sources.py --grid $(CHECKS_DIR)/power_sources_fault.toml \
+	      --config $$config > $(CHECKS_DIR)/power_sources_fault.log; then \
+	    echo "power source check passed a moved feed point against $$config"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(CHECKS_DIR)/power_sources_fault.log || exit 1; \
+	done
+	echo "CHECK POWER SOURCES FAULT PASS: a moved feed point fails against $(POWER_SOURCE_CONFIGS)"

@@ -58,17 +58,17 @@ handoff:
 
 # Layouts and netlists
 # The top's GDS already holds the partitions' layout.
-$(HANDOFF)/louvar_sch.gds: $(TOP)/7_final.odb
+$(HANDOFF)/louvar_sch.gds: $(FINAL_TOP)/7_final.odb
 	mkdir -p $(dir $@)
-	cp $(TOP)/7_final.gds $@
+	cp $(FINAL_TOP)/7_final.gds $@
 
 $(HANDOFF)/louvar_pg.gds: $(PG)/7_final.odb
 	mkdir -p $(dir $@)
 	cp $(PG)/7_final.gds $@
 
-$(HANDOFF)/louvar_sch.v: $(TOP)/7_final.odb
+$(HANDOFF)/louvar_sch.v: $(FINAL_TOP)/7_final.odb
 	mkdir -p $(dir $@)
-	cp $(TOP)/7_final.v $@
+	cp $(FINAL_TOP)/7_final.v $@
 
 $(HANDOFF)/louvar_pg.v: $(PG)/7_final.odb
 	mkdir -p $(dir $@)
@@ -82,9 +82,9 @@ $(addprefix $(HANDOFF)/,$(PLL_VIEWS)): $(HANDOFF)/%: $(call digest,macros/louvar
 	cp macros/louvar_pll/$* $@
 
 # Abstracts
-$(HANDOFF)/louvar_sch.lef: $(TOP)/7_final.odb $(call digest,flow/handoff/abstract.tcl)
+$(HANDOFF)/louvar_sch.lef: $(FINAL_TOP)/7_final.odb $(call digest,flow/handoff/abstract.tcl)
 	$(call handoff_session,flow/handoff/abstract.tcl,$(HANDOFF_WORK)/logs/abstract_louvar_sch.log,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" HANDOFF_DEF=$(TOP)/7_final.def HANDOFF_OUT=$@)
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" HANDOFF_DEF=$(FINAL_TOP)/7_final.def HANDOFF_OUT=$@)
 	$(PYTHON) scripts/handoff_lef.py $@ $(HANDOFF)/louvar_sch.v louvar_sch --obstructions M1 M2 M3 M4 M5 M6 M7 \
 	  --supplies VDD VSS VDDA VSSA
 
@@ -101,9 +101,9 @@ $(HANDOFF)/louvar_pg.lef: $(HANDOFF)/louvar_pg.v
 # Sign-off extracts again with the kit's one set of rules and times SS, TT and FF on the same
 # SPEF. The router's own SPEF has about 9% more capacitance than that extraction, so each level
 # is extracted here as sign-off does, and the file serves every corner.
-$(HANDOFF)/louvar_sch.spef: $(TOP)/7_final.odb $(call digest,flow/handoff/extract.tcl)
+$(HANDOFF)/louvar_sch.spef: $(FINAL_TOP)/7_final.odb $(call digest,flow/handoff/extract.tcl)
 	$(call handoff_session,flow/handoff/extract.tcl,$(HANDOFF_WORK)/logs/extract_louvar_sch.log,\
-	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" HANDOFF_DEF=$(TOP)/7_final.def HANDOFF_OUT=$@)
+	  PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" HANDOFF_DEF=$(FINAL_TOP)/7_final.def HANDOFF_OUT=$@)
 
 $(HANDOFF)/louvar_pg.spef: $(PG)/7_final.odb $(call digest,flow/handoff/extract.tcl)
 	$(call handoff_session,flow/handoff/extract.tcl,$(HANDOFF_WORK)/logs/extract_louvar_pg.log,\

@@ -51,8 +51,8 @@ printf '%s\n' $(1)/physical.v macros/sram/fakeram_256x128.v macros/sram/fakeregf
   macros/louvar_pll/louvar_pll_model.sv $(2) $(3) +incdir+$(1) $(RESET_X_NETLIST_TB) >> $(1)/reset_x.f
 endef
 
-check-reset-x-netlist: $(PG)/7_final.v $(TOP)/7_final.v $(RESET_X_NETLIST_TB)
-	$(call reset_x_netlist_files,$(RESET_X_NETLIST_DIR),$(PG)/7_final.v,$(TOP)/7_final.v)
+check-reset-x-netlist: $(PG)/7_final.v $(FINAL_TOP)/7_final.v $(RESET_X_NETLIST_TB)
+	$(call reset_x_netlist_files,$(RESET_X_NETLIST_DIR),$(PG)/7_final.v,$(FINAL_TOP)/7_final.v)
 	$(call simulate_netlist,$(RESET_X_NETLIST_DIR)/reset_x.f,reset_x_netlist_tb,$(RESET_X_NETLIST_DIR)/reset_x.log)
 	grep -q "^CHECK RESET X PASS" $(RESET_X_NETLIST_DIR)/reset_x.log
 	grep -q "^CHECK RESET X NETLIST PASS" $(RESET_X_NETLIST_DIR)/reset_x.log
@@ -65,7 +65,7 @@ RESET_X_FAULT_DIR = $(RESET_X_NETLIST_DIR)/fault
 check-reset-x-netlist-fault: check-reset-x-netlist
 	mkdir -p $(RESET_X_FAULT_DIR)
 	$(PYTHON) tests/cases/gate_enable_fault.py $(PG)/7_final.v $(RESET_X_FAULT_DIR)/louvar_pg.v
-	$(call reset_x_netlist_files,$(RESET_X_FAULT_DIR),$(RESET_X_FAULT_DIR)/louvar_pg.v,$(TOP)/7_final.v)
+	$(call reset_x_netlist_files,$(RESET_X_FAULT_DIR),$(RESET_X_FAULT_DIR)/louvar_pg.v,$(FINAL_TOP)/7_final.v)
 	if ( $(call simulate_netlist,$(RESET_X_FAULT_DIR)/reset_x.f,reset_x_netlist_tb,$(RESET_X_FAULT_DIR)/reset_x.log) ); then \
 	  echo "reset check passed a gate with a floating test enable"; exit 1; \
 	fi

@@ -142,6 +142,9 @@ if {"slack" in $checks} {
 if {"budgets" in $checks} {
     source [file dirname [info script]]/flat_budgets.tcl
 }
+if {"drop_read" in $checks} {
+    source [file dirname [info script]]/drop_read.tcl
+}
 if {"clocks" in $checks} {
     source [file dirname [info script]]/clock_arrival.tcl
 }

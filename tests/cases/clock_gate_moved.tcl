@@ -1,9 +1,11 @@
-# A placed level with one gated register moved under another gate, for the gate check
+# A placed or routed level with one gated register moved under another gate, for the gate check
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/clock_gates.tcl
 
-read_stage 4_place
+set stage 4_place
+if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+read_stage $stage
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
