@@ -316,7 +316,8 @@ Bench runs are named by their plusargs, such as ``test=errors``.
        ``axi_rdata[15:0]``, ``read_error`` and ``write_error``.
      - sign-off's equivalence of the ECO netlist against the patched
        synthesis, and the bench's write to 0x02C answering OKAY in gate
-       simulation of the ECO netlist
+       simulation of the ECO netlist (release 1.3: 6 of 6, 24 of 24); the
+       register comparison, ``make eco-registers`` and its fault case
    * - E2
      - Only register names match between the old and new netlists, so
        copying each changed register's input cone brings the 16:1 counter
@@ -350,8 +351,10 @@ Bench runs are named by their plusargs, such as ``test=errors``.
        only under base layers, so an ``except`` entry for fill matches
        nothing, and a name that matches nothing fails the frozen check.
      - serious
-     - Only the removed gates are listed under ``except``.
-     - sign-off's frozen check on the ECO's top
+     - Only removed gates are listed under ``except``. The patch removed
+       none, so the table has no ``except`` list.
+     - sign-off's frozen check on the ECO's top (release 1.3: 6 of 6 items,
+       123 cells added, none moved)
    * - E5
      - The locked bench lists 0x02C among the unmapped offsets and expects
        SLVERR on its read and write, and it expects ``ID`` = 0x4C53_4301 in

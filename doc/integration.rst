@@ -478,7 +478,7 @@ Release 1.3
 Release 1.3 adds the register ``DROP_SUMMARY`` at 0x02C and revision 2 of ``ID``, as
 specified in the "Louvar-SCH interface", section Registers. It is made as a functional ECO of
 release 1.2.1's routed top. The ECO keeps the top's ports, pins, outline, clock tree and every
-placed cell that the patch does not replace, and the port group is not touched. A driver that
+placed cell, and the port group is not touched. A driver that
 must serve both releases can tell them apart by the low byte of ``ID``, which is 1 in release
 1.2.1 and 2 in release 1.3.
 
@@ -488,14 +488,14 @@ An integrator must take these views of release 1.3 again:
 * the top's final netlist
 * the top's SPEF and the joined SPEF of the plane at each corner, because the new wires and
   the rerouted nets change the top's parasitics
-* the Liberty views of ``louvar_sch`` and its stand-alone SDC of each mode, if the release run
-  finds them different from release 1.2.1's
+* the Liberty views of ``louvar_sch`` at each corner, whose area and arcs change
 * the manifest
 
-These stay as in release 1.2.1:
+These stay as in release 1.2.1, as the release run found them (run record "Release 1.3"):
 
-* every view of ``louvar_pg``
-* the top's LEF, since the ECO keeps the pins, their order and the outline (sign-off's frozen
-  check); the run record "Release 1.3" compares the file with release 1.2.1's
-* the black-box stub of ``louvar_sch``, since no port changes
+* every view of ``louvar_pg``: its GDS compares equal shape for shape, and its LEF, netlist,
+  SPEF, Liberty and SDC are the same files but for the date line of the SPEF and the SDC
+* the top's LEF and black-box stub, byte for byte, since the ECO keeps the ports, the pins,
+  their order and the outline
+* the top's stand-alone SDC of each mode, but for its date line
 * the PLL's views

@@ -200,3 +200,141 @@ Not run
 The release was run once, not three times as release 1.1 was. The margin was measured on the
 project's build of top-30, whose databases equal the release's (same final DEF); the hold
 groups were read on the release's own build.
+
+Releases 1.1, 1.2 and 1.2.1
+---------------------------
+
+The table that the README gave for release 1.2.1.
+
+.. list-table:: Releases 1.1, 1.2 and 1.2.1
+   :header-rows: 1
+   :widths: 34 20 20 16 10
+
+   * - figure
+     - release 1.1 (pg-07, top-24)
+     - release 1.2 (pg-09, top-28)
+     - release 1.2.1 (pg-09, top-30)
+     - target
+   * - clock power, partition and top (mW)
+     - 1.49 and 2.38
+     - 1.47 and 2.43
+     - 1.47 and 2.70
+     -
+   * - sequential power, partition and top (mW)
+     - 3.71 and 4.56
+     - 1.21 and 4.58
+     - 1.21 and 4.08
+     -
+   * - clock plus sequential power of the plane, four partitions and the top (mW)
+     - 27.75
+     - 17.72 (36.1% less)
+     - 17.50 (36.9% less)
+     - at least 30% less
+   * - internal, switching and leakage power, partition (mW)
+     - 11.24, 1.70, 0.52
+     - 8.72, 1.25, 0.55
+     - 8.72, 1.25, 0.55
+     -
+   * - combinational and macro power, partition (mW)
+     - 0.94, 19.32
+     - 0.51, 19.32
+     - 0.51, 19.32
+     -
+   * - power of one partition (mW)
+     - 25.46
+     - 22.51
+     - 22.51
+     -
+   * - internal, switching and leakage power, top (mW)
+     - 61.70, 5.26, 2.09
+     - 61.78, 5.19, 2.09
+     - 61.65, 5.16, 2.10
+     -
+   * - combinational and macro power, top (mW; macro holds the four partitions)
+     - 5.67, 198.29
+     - 5.61, 186.48
+     - 5.69, 186.48
+     -
+   * - power of the plane, TT, workload (mW)
+     - 210.9
+     - 199.1
+     - 198.95
+     - below 210.9
+   * - hold buffers, partition
+     - 2,825 (SRAM inputs 1,689, ingress 538, scan 420, north 76, reset 50, registers 52)
+     - 1,151 (725, 252, 108, 35, 5, 26)
+     - 1,151 (as 1.2)
+     - fewer than 2,825
+   * - hold buffers, top
+     - 4,694 (register files 2,893, scan 691, link ports 556, partition to top 243,
+       crossings 163, AXI 95, other 53)
+     - 2,221 (652, 223, 445, 614, 124, 91, 72)
+     - 2,319 (428, 373, 428, 692, 197, 89, 112)
+     - at most 2,500
+   * - cells synthesized, partition and top
+     - 20,273 and 22,012
+     - 16,458 and 22,045
+     - 16,458 and 21,089
+     -
+   * - cells after routing (sign-off), partition and top
+     - 24,674 and 40,961
+     - 18,936 and 39,419
+     - 18,936 and 39,424
+     -
+   * - clock gates, partition and top
+     - none
+     - 544 (4,396 of 5,114 register bits) and none
+     - 544 and 70, with 18 copies (1,058 of 4,788 register bits)
+     -
+   * - routed wire, partition and top (mm)
+     - 126.8 and 374.1
+     - 119.6 and 372.1
+     - 119.6 and 372.0
+     -
+   * - top's global route, overflow at the stage's capacity, 5% and 10% less
+     - 0, 0 and 4 edges
+     - 0, 0 and 1 edge (top-26)
+     - 0, 3 and 6 edges (top-30)
+     - none at the stage's
+   * - setup at SS, sign-off, partition and top (ps)
+     - +170.2 and +180.0
+     - +175.1 and +175.4
+     - +175.1 and +177.9
+     - at least 0
+   * - hold at FF, sign-off, partition and top func and shift (ps)
+     - +13.6, +12.0 and +6.1
+     - +11.2, +9.2 and +5.1
+     - +11.2, +9.4 and +5.5
+     - at least 0
+   * - hold at SS, sign-off, partition and top (ps)
+     - +49.1 and +38.0
+     - +43.8 and +29.4
+     - +43.8 and +31.6
+     - at least 0
+   * - flat setup at SS, hold at SS and FF, both levels (ps)
+     - +170.4, +38.2 and +8.5 (boundary nets without parasitics)
+     - +183.9, +30.3 and +9.4 (joined parasitics)
+     - +183.9, +31.5 and +10.1 (joined parasitics)
+     - at least 0
+   * - clock gates' enables, setup at SS, hold at SS and FF (ps)
+     - no gates
+     - +298.6, +128.1 and +57.7
+     - +309.9, +128.1 and +57.7
+     - at least 0
+   * - insertion delay from the PLL, clk_core and clk_axi (ps)
+     - 471.0 to 533.0 and 511.0 to 514.4
+     - 437.0 to 529.7 and 514.8 to 517.6
+     - 463.3 to 543.5 and 519.2 to 524.4
+     - 595 and 714
+   * - skew over every flop and memory clock pin (ps)
+     - 62.1
+     - 92.7
+     - 80.3
+     - at most 100
+
+The flat figures of release 1.1 were read with each level's SPEF on its own, which left the
+nets across the port groups' boundaries without parasitics; releases 1.2 and 1.2.1 read one
+joined SPEF of the plane (run record "flat-join"). Hold buffers are counted by group with
+``scripts/hold_groups.tcl`` at FF on the final layouts. The top's gates save 0.50 mW of its
+register power and cost 0.27 mW more in its clock tree at this workload, so the plane's power
+falls by 0.15 mW against release 1.2.

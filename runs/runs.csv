@@ -132,3 +132,5 @@ pg-09,louvar_pg,finish,175.1,0,11.2,0,0,8914,18936,"the port group's final layou
 top-30,louvar_sch,finish,177.9,0,5.5,0,0,5032,39424,"the top's final layout of release 1.2.1 and the base of the ECO; sign-off figures of release 1.2.1"
 eco-01,louvar_sch,eco,,,,0,0,,39581,"ECO on top-30 with the new nets unestimated in the repair and a repair step that timed without parasitics; 157 cells added, 26 of them tie-cell copies"
 eco-02,louvar_sch,finish,177.8,0,5.9,0,0,5044,39547,"ECO of release 1.3 on top-30: 123 cells added, none removed, resized or moved, 426 nets rerouted; no overflow; no routed repair needed"
+release-1.3,louvar_pg,sign-off,175.1,0,11.2,0,0,3297,18936,"SIGNOFF PASS: 28 checks with the lock; pg-09 rebuilt byte for byte from a fresh clone at e940860; 22.51 mW"
+release-1.3,louvar_sch_eco,sign-off,177.8,0,5.9,0,0,5044,39547,"SIGNOFF PASS: 30 checks with the lock, frozen and goals; top-30 rebuilt byte for byte and eco-02 applied; 123 cells added, none moved; 2,319 hold buffers; 198.95 mW"

@@ -36,3 +36,22 @@ louvar_sch,setup_slack_ns,0.177909
 louvar_sch,synth_cells,21089
 louvar_sch,timed_endpoints,24535
 louvar_sch,wire_length_um,372012
+louvar_sch_eco,bench_cycles,2311
+louvar_sch_eco,bench_latency_cycles,34
+louvar_sch_eco,bench_plane_gbps,435.37
+louvar_sch_eco,bench_uniform_gbps,410.43
+louvar_sch_eco,bench_window_end_ns,3391.8
+louvar_sch_eco,bench_window_start_ns,1886.5
+louvar_sch_eco,cell_area_um2,5044.36
+louvar_sch_eco,core_area_um2,128877
+louvar_sch_eco,die_area_um2,132480
+louvar_sch_eco,excepted_endpoints,2764
+louvar_sch_eco,exceptions,22
+louvar_sch_eco,hold_slack_ns,0.005904
+louvar_sch_eco,max_delays_ns,16.528
+louvar_sch_eco,period_ns,10
+louvar_sch_eco,power_mw,198.951
+louvar_sch_eco,setup_slack_ns,0.177824
+louvar_sch_eco,synth_cells,21211
+louvar_sch_eco,timed_endpoints,24535
+louvar_sch_eco,wire_length_um,375068
