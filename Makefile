@@ -126,7 +126,6 @@ early-pg: $(PG)/4_place.odb
 # Top level
 
 -include flow/louvar_sch.mk
-include flow/eco.mk
 
 # Project
 
@@ -157,9 +156,7 @@ ci:
 	$(MAKE) unit
 	$(MAKE) unit-fault
 	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_pg
-	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_OUT)/louvar_sch
-	$(MAKE) eco-source
-	$(SIGNOFF) run signoff/louvar_sch_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_sch_eco
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/louvar_sch
 	$(MAKE) place-pg
 	$(MAKE) equivalence-pg
 	$(MAKE) early-pg
@@ -174,11 +171,7 @@ ci:
 	$(MAKE) check-clock-gates-fault-top
 	$(MAKE) finish-top
 	$(MAKE) check-clock-gates-copy-fault-top
-	$(MAKE) eco-base-fault
-	$(MAKE) eco-registers
-	$(MAKE) eco-registers-fault
-	$(MAKE) eco-finish
-	$(SIGNOFF) run signoff/louvar_sch_eco.toml -j $(THREADS) --only equiv,frozen --out $(CI_OUT)/equiv_louvar_sch_eco
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only equiv --out $(CI_OUT)/equiv_louvar_sch
 
 # A release records its figures with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
@@ -186,9 +179,9 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) finish-pg
 	$(SIGNOFF) run signoff/louvar_pg.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-finish
-	$(SIGNOFF) run signoff/louvar_sch_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) finish-top
+	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) $(SIGNOFF_CHECKS)
 
 clean:
-	rm -rf $(PG) $(BUILD)/louvar_sch $(ECO) $(BUILD)/signoff $(CI_OUT)
+	rm -rf $(PG) $(BUILD)/louvar_sch $(BUILD)/signoff $(CI_OUT)

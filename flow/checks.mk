@@ -6,11 +6,9 @@
         check-keepout-final check-keepout-final-fault check-clock-gates-final check-clock-gates-final-fault \
         check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault
 
-# Final layout of the top
-# Release 1.3's top is the functional ECO of the routed base, so the checks and the hand-off read
-# its finish files and its own sign-off run. The base's stages stay in $(TOP).
-FINAL_TOP := $(ECO)
-FINAL_TOP_SIGNOFF := louvar_sch_eco
+# Final layout of the top, which the checks and the hand-off read, and its sign-off run
+FINAL_TOP := $(TOP)
+FINAL_TOP_SIGNOFF := louvar_sch
 
 CHECKS_DIR := $(BUILD)/checks
 STA ?= sta
@@ -220,17 +218,16 @@ check-partitions-fault: $(PG)/7_final.def $(FINAL_TOP)/7_final.def
 	echo "CHECK PARTITIONS FAULT PASS: a moved partition and a partition with rows dropped fail"
 
 # Four-state reset of the top's RTL
-# The RTL is the patched copy of the ECO (make eco-source), file for file as the frozen tree.
 include tools/simulate.mk
 include flow/reset_x.mk
 
-RESET_X_RTL := $(ECO_SRC)/rtl
+RESET_X_RTL := rtl
 RESET_X_FILES = $(patsubst rtl/%,$(RESET_X_RTL)/%,rtl/louvar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/pg/*.sv))) \
   macros/louvar_pll/louvar_pll_model.sv macros/sram/fakeram_256x128.v macros/sram/fakeregfile_128x64.v \
   flow/checks/reset_x_tb.sv
 
-check-reset-x: $(ECO_SRC)/applied flow/checks/reset_x_tb.sv
+check-reset-x: $(RESET_X_FILES)
 	mkdir -p $(CHECKS_DIR)
 	printf '%s\n' $(RESET_X_FILES) > $(CHECKS_DIR)/reset_x.f
 	$(call simulate,$(CHECKS_DIR)/reset_x.f,reset_x_tb,$(CHECKS_DIR)/reset_x.log)
@@ -326,13 +323,11 @@ check-keepout-final-fault: $(FINAL_TOP)/7_final.def
 	done
 	echo "CHECK KEEPOUT FAULT PASS: a planted cell, wire and short each fail"
 
-# Every clock sink of the final top behind the gate that synthesis gave it
-# The ECO adds no register, so the list is the base's own, and a copy with one register moved
-# under another gate must fail.
+# Every clock sink of the final top behind the gate that synthesis gave it, and a copy with one
+# register moved under another gate, which must fail
 CLOCK_GATES_FINAL_ENV = $(TOP_ENV) BLOCK_DIR=$(FINAL_TOP) CHECK_STAGE=7_final
 
 check-clock-gates-final: $(FINAL_TOP)/7_final.odb
-	cmp $(TOP)/clock_gates.txt $(FINAL_TOP)/clock_gates.txt
 	$(call layout,flow/common/clock_gates_check.tcl,$(CHECKS_DIR)/clock_gates_final.log,$(CLOCK_GATES_FINAL_ENV))
 
 check-clock-gates-final-fault: $(FINAL_TOP)/7_final.odb
@@ -342,10 +337,9 @@ check-clock-gates-final-fault: $(FINAL_TOP)/7_final.odb
 	grep -q "is clocked behind" $(CHECKS_DIR)/clock_gates_final_fault.log
 	echo "CHECK CLOCK GATES FINAL FAULT PASS: a register moved under another gate fails"
 
-# The sign-off configurations of the base and of the ECO, whose grid is the base's, each hold a
-# copy of the top's feed points. Each must equal what the power grid stage wrote, and must fail
-# against a copy with one point moved.
-POWER_SOURCE_CONFIGS := $(sort signoff/louvar_sch.toml signoff/$(FINAL_TOP_SIGNOFF).toml)
+# The top's sign-off configuration holds a copy of its feed points. It must equal what the power
+# grid stage wrote, and must fail against a copy with one point moved.
+POWER_SOURCE_CONFIGS := signoff/louvar_sch.toml
 
 check-power-sources: $(TOP)/2_pdn.odb
 	status=0; \

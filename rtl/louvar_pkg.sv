@@ -20,13 +20,14 @@ package louvar_pkg;
   localparam logic [11:0] REG_VOQ_LIMIT = 12'h020;
   localparam logic [11:0] REG_EG_LIMIT = 12'h024;
   localparam logic [11:0] REG_CELLS = 12'h028;
+  localparam logic [11:0] REG_DROP_SUMMARY = 12'h02C;
   localparam logic [11:0] REG_DROP_BASE = 12'h040;
   localparam logic [11:0] REG_PLL_CFG = 12'h080;
   localparam logic [11:0] REG_PLL_CMD = 12'h084;
   localparam logic [11:0] REG_PLL_STATUS = 12'h088;
 
   // Reset values
-  localparam logic [31:0] ID_VALUE = 32'h4C53_4301;
+  localparam logic [31:0] ID_VALUE = 32'h4C53_4302;
   localparam logic [6:0] VOQ_LIMIT_DEFAULT = 7'(CELLS - 16);
   localparam logic [4:0] EG_LIMIT_DEFAULT = 5'd16;
   localparam logic [3:0] PLL_REFDIV_DEFAULT = 4'd2;

@@ -11,7 +11,8 @@ module ctrl_drop
   input  logic [15:0] evt_drop,
   input  logic [15:0] clear,
   input  logic [3:0]  rd_port,
-  output logic [15:0] rd_count
+  output logic [15:0] rd_count,
+  output logic [15:0] nonzero
 );
 
   logic [15:0] event_q;
@@ -46,5 +47,11 @@ module ctrl_drop
 
   // Read over a timed path into the AXI domain
   assign rd_count = count[rd_port];
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      nonzero[port] = |count[port];
+    end
+  end
 
 endmodule

@@ -28,6 +28,7 @@ module ctrl_regs
   input  logic [7:0]  pll_fbdiv,
   input  logic [1:0]  pll_bandwidth,
   input  logic [15:0] drop_count,
+  input  logic [15:0] drop_summary,
   output logic [15:0] drop_clear,
 
   // Settings
@@ -53,6 +54,7 @@ module ctrl_regs
   localparam logic [9:0] ADDR_VOQ_LIMIT = 10'(REG_VOQ_LIMIT >> 2);
   localparam logic [9:0] ADDR_EG_LIMIT = 10'(REG_EG_LIMIT >> 2);
   localparam logic [9:0] ADDR_CELLS = 10'(REG_CELLS >> 2);
+  localparam logic [9:0] ADDR_DROP_SUMMARY = 10'(REG_DROP_SUMMARY >> 2);
   localparam logic [9:0] ADDR_PLL_CFG = 10'(REG_PLL_CFG >> 2);
   localparam logic [9:0] ADDR_PLL_CMD = 10'(REG_PLL_CMD >> 2);
   localparam logic [9:0] ADDR_PLL_STATUS = 10'(REG_PLL_STATUS >> 2);
@@ -97,6 +99,7 @@ module ctrl_regs
       ADDR_VOQ_LIMIT,
       ADDR_EG_LIMIT,
       ADDR_CELLS,
+      ADDR_DROP_SUMMARY,
       ADDR_PLL_CFG,
       ADDR_PLL_CMD,
       ADDR_PLL_STATUS: begin
@@ -249,6 +252,9 @@ module ctrl_regs
       end
       ADDR_CELLS: begin
         rd_data = 32'(CELLS);
+      end
+      ADDR_DROP_SUMMARY: begin
+        rd_data = {16'd0, drop_summary};
       end
       ADDR_PLL_CFG: begin
         rd_data = {14'd0, cfg_bandwidth, cfg_fbdiv, 4'd0, cfg_refdiv};

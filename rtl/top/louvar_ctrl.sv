@@ -40,6 +40,7 @@ module louvar_ctrl (
   logic [31:0] rd_data;
   logic rd_error;
   logic [15:0] drop_count;
+  logic [15:0] drop_summary;
   logic [15:0] drop_clear;
 
   // Address bits 1 and 0 are ignored, and scan_en is only joined by scan insertion
@@ -152,6 +153,7 @@ module louvar_ctrl (
     .pll_fbdiv      (pll_fbdiv),
     .pll_bandwidth  (pll_bandwidth),
     .drop_count     (drop_count),
+    .drop_summary   (drop_summary),
     .drop_clear     (drop_clear),
     .soft_reset     (soft_reset),
     .cfg_priority   (cfg_priority),
@@ -173,7 +175,8 @@ module louvar_ctrl (
     .evt_drop (evt_drop),
     .clear    (drop_clear),
     .rd_port  (rd_addr[3:0]),
-    .rd_count (drop_count)
+    .rd_count (drop_count),
+    .nonzero  (drop_summary)
   );
 
 endmodule
