@@ -120,6 +120,7 @@ set egress_inputs [get_ports {eg_credit[*]}]
 set egress_outputs [get_ports {eg_valid[*] eg_sop[*] eg_eop[*] eg_data[*] eg_ready[*]}]
 set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
+set axi_handshake_outputs [get_ports {axi_awready axi_wready axi_arready axi_bvalid axi_rvalid}]
 
 if {$mode eq "shift"} {
 
@@ -136,6 +137,9 @@ if {$mode eq "shift"} {
     # rst_n stands in for every domain's reset in test mode and is held still while chains shift.
     set_max_delay 3000 -ignore_clock_latency -from [get_ports {rst_n rst_axi_n}]
     set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
+    # In test mode rst_n also gates the AXI readies and valids directly. One test clock period
+    # within the ports' own budget bounds that path.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to $axi_handshake_outputs
 
     # PLL lock
     # The PLL is held in reset in test mode and lock stays low. The functional bound is kept, so
@@ -186,6 +190,11 @@ if {$mode eq "shift"} {
     # bound of one core period keeps their wires short.
     set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n rst_axi_n}]
     set_false_path -hold -from [get_ports {rst_n rst_axi_n}]
+    # One of those flops, the AXI domain's live flag, takes the AXI readies and valids low as soon
+    # as rst_n falls, asynchronously to clk_axi. Its release cannot pass, because the flag is set
+    # only on a clk_axi edge after the AXI reset synchronizer has released. The fall is bounded by
+    # one clk_axi period within the ports' own budget.
+    set_max_delay 2352 -ignore_clock_latency -from [get_ports rst_n] -to $axi_handshake_outputs
 
     # PLL lock
     # lock is asynchronous to every clock and reaches only its two synchronizers. The PLL's view

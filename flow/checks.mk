@@ -4,7 +4,8 @@
         check-clocks joined-spef joined-spef-signoff check-slvt check-slvt-fault check-partitions check-partitions-fault \
         check-reset-x check-reset-x-fault check-scan check-scan-fault check-vdda check-vdda-fault \
         check-keepout-final check-keepout-final-fault check-clock-gates-final check-clock-gates-final-fault \
-        check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault
+        check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault \
+        check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault
 
 # Final layout of the top, which the checks and the hand-off read, and its sign-off run
 FINAL_TOP := $(TOP)
@@ -25,6 +26,7 @@ own-checks:
 	status=0; \
 	for check in check-flat check-flat-fault check-flat-unjoined-fault check-drop-read-fault check-summary-read-fault check-lock-fault check-gates-fault \
 	    check-clocks check-slvt check-slvt-fault check-partitions check-partitions-fault check-reset-x check-reset-x-fault \
+	    check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault \
 	    check-scan check-scan-fault check-vdda check-vdda-fault check-keepout-final check-keepout-final-fault \
 	    check-clock-gates-final check-clock-gates-final-fault check-power-sources check-power-sources-fault \
 	    check-reset-x-netlist check-reset-x-netlist-fault; do \
@@ -222,10 +224,10 @@ include tools/simulate.mk
 include flow/reset_x.mk
 
 RESET_X_RTL := rtl
-RESET_X_FILES = $(patsubst rtl/%,$(RESET_X_RTL)/%,rtl/louvar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+CHECK_RTL_FILES = $(patsubst rtl/%,$(RESET_X_RTL)/%,rtl/louvar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/pg/*.sv))) \
-  macros/louvar_pll/louvar_pll_model.sv macros/sram/fakeram_256x128.v macros/sram/fakeregfile_128x64.v \
-  flow/checks/reset_x_tb.sv
+  macros/louvar_pll/louvar_pll_model.sv macros/sram/fakeram_256x128.v macros/sram/fakeregfile_128x64.v
+RESET_X_FILES = $(CHECK_RTL_FILES) flow/checks/reset_x_tb.sv
 
 check-reset-x: $(RESET_X_FILES)
 	mkdir -p $(CHECKS_DIR)
@@ -242,6 +244,52 @@ check-reset-x-fault: check-reset-x
 	fi
 	grep -q "CHECK RESET X FAIL: [0-9]* unknown samples on control outputs" $(RESET_X_FAULT)/reset_x.log
 	echo "CHECK RESET X FAULT PASS: an egress unit that never clears eg_valid fails"
+
+# An AXI slave whose ready and valid outputs, handshakes and writes ignore live must fail on
+# those outputs while the AXI domain is in reset.
+RESET_X_AXI_FAULT := $(CHECKS_DIR)/cases/reset_x_axi
+
+check-reset-x-axi-fault: check-reset-x
+	$(PYTHON) tests/cases/axi_live_fault.py $(CHECKS_DIR)/reset_x.f $(RESET_X_AXI_FAULT) --source $(RESET_X_RTL)/top/ctrl_axi.sv
+	if ( $(call simulate,$(RESET_X_AXI_FAULT)/reset_x.f,reset_x_tb,$(RESET_X_AXI_FAULT)/reset_x.log) ); then \
+	  echo "reset check passed an AXI slave that ignores live"; exit 1; \
+	fi
+	grep -q "CHECK RESET X FAIL: [0-9]* samples with an AXI ready or valid output unknown or high while the AXI domain is in reset" \
+	  $(RESET_X_AXI_FAULT)/reset_x.log
+	echo "CHECK RESET X AXI FAULT PASS: an AXI slave that ignores live fails"
+
+# The AXI slave from the power-up state of its ready and valid flops, with a read of ID and,
+# in a second run, a write of PLL_CFG presented from the release of rst_n
+AXI_POWERUP_DIR := $(CHECKS_DIR)/axi_powerup
+AXI_POWERUP_FILES = $(CHECK_RTL_FILES) flow/checks/axi_powerup_tb.sv
+AXI_POWERUP_CASES := read write
+
+check-axi-powerup: $(AXI_POWERUP_FILES)
+	mkdir -p $(AXI_POWERUP_DIR)
+	printf '%s\n' $(AXI_POWERUP_FILES) > $(AXI_POWERUP_DIR)/axi_powerup.f
+	failed=0; \
+	for case in $(AXI_POWERUP_CASES); do \
+	  { cat $(AXI_POWERUP_DIR)/axi_powerup.f; echo +case=$$case; } > $(AXI_POWERUP_DIR)/$$case.f; \
+	  ( $(call simulate,$(AXI_POWERUP_DIR)/$$case.f,axi_powerup_tb,$(AXI_POWERUP_DIR)/$$case.log) ) || failed=1; \
+	  grep -q "^CHECK AXI POWERUP PASS: $$case case" $(AXI_POWERUP_DIR)/$$case.log || failed=1; \
+	done; \
+	exit $$failed
+
+# The same runs on an AXI slave that ignores live must fail in both cases.
+AXI_POWERUP_FAULT := $(AXI_POWERUP_DIR)/fault
+
+check-axi-powerup-fault: check-axi-powerup
+	$(PYTHON) tests/cases/axi_live_fault.py $(AXI_POWERUP_DIR)/axi_powerup.f $(AXI_POWERUP_FAULT) \
+	  --source $(RESET_X_RTL)/top/ctrl_axi.sv
+	for case in $(AXI_POWERUP_CASES); do \
+	  { cat $(AXI_POWERUP_FAULT)/axi_powerup.f; echo +case=$$case; } > $(AXI_POWERUP_FAULT)/$$case.f; \
+	  if ( $(call simulate,$(AXI_POWERUP_FAULT)/$$case.f,axi_powerup_tb,$(AXI_POWERUP_FAULT)/$$case.log) ); then \
+	    echo "power-up check passed an AXI slave that ignores live in the $$case case"; exit 1; \
+	  fi; \
+	  grep -q "CHECK AXI POWERUP FAIL: [0-9]* samples with an AXI ready or valid output unknown or high" \
+	    $(AXI_POWERUP_FAULT)/$$case.log || exit 1; \
+	done
+	echo "CHECK AXI POWERUP FAULT PASS: an AXI slave that ignores live fails the read and the write case"
 
 # Shift through every chain of the routed netlists. The kit models RVT cells only, so the LVT
 # and SLVT models are renamed copies, and fill, decap and tap cells get empty modules.

@@ -77,6 +77,13 @@ modes = ["func"]
 reason = "the soft reset, the staged PLL setting, the relock toggle and the flops that drive the PLL are cleared by rst_n (the soft reset by the AXI reset too); at its release the AXI domain and the sequencer are still held in their clocked resets, so these flops load nothing then"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ctrl.u_axi.awready_q*", "u_ctrl.u_axi.wready_q*", "u_ctrl.u_axi.arready_q*", "u_ctrl.u_axi.bvalid_q*", "u_ctrl.u_axi.rvalid_q*", "u_ctrl.u_axi.aw_held*", "u_ctrl.u_axi.w_held*", "u_ctrl.u_axi.read_held*", "u_ctrl.u_axi.write_error*", "u_ctrl.u_axi.relock_hold*", "u_ctrl.u_axi.relock_sent*", "u_ctrl.u_axi.wr_addr*", "u_ctrl.u_axi.wr_data*", "u_ctrl.u_axi.wr_strb*", "u_ctrl.u_axi.rd_addr*", "u_ctrl.u_regs.cfg_priority*", "u_ctrl.u_regs.cfg_fixed*", "u_ctrl.u_regs.cfg_in_enable*", "u_ctrl.u_regs.cfg_out_enable*", "u_ctrl.u_regs.cfg_voq_limit*", "u_ctrl.u_regs.cfg_eg_limit*", "u_ctrl.u_regs.drop_clear*"]
+modes = ["func"]
+reason = "the fall of rst_n clears the AXI domain's live flag at once, which masks the slave's handshakes and writes; it asserts the AXI reset synchronizer at the same moment, so the clocked AXI reset clears these flops on the next clk_axi edges, before the divider stops clk_axi, and the held address and data are read only after a new handshake. The release of rst_n does not reach them, because the flag rises only on a clk_axi edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_axi_n"]
 modes = ["func"]

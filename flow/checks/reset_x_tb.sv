@@ -101,6 +101,35 @@ module reset_x_tb;
     end
   end
 
+  // AXI outputs while the AXI domain is in reset
+  // An unknown or high AXI ready or valid output fails from the first sample until the readies
+  // first rise after in_ready, because a master may already hold a request then.
+  int axi_samples_in_reset = 0;
+  int axi_loud_samples = 0;
+  bit axi_readies_up = 0;
+
+  initial begin
+    logic [4:0] handshakes;
+    #2;
+    while (!axi_readies_up) begin
+      handshakes = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid};
+      if (rst_n === 1'b1 && in_ready === '1 && (handshakes[4] === 1'b1 || handshakes[3] === 1'b1 || handshakes[2] === 1'b1)) begin
+        axi_readies_up = 1;
+        $display("AXI readies up at %0t", $realtime);
+      end else begin
+        axi_samples_in_reset++;
+        if (handshakes !== 5'b00000) begin
+          if (axi_loud_samples == 0) begin
+            $display("AXI output not low at %0t (rst_n %b): awready %b wready %b arready %b bvalid %b rvalid %b",
+                     $realtime, rst_n, handshakes[4], handshakes[3], handshakes[2], handshakes[1], handshakes[0]);
+          end
+          axi_loud_samples++;
+        end
+        #(STEP_NS);
+      end
+    end
+  end
+
   initial begin
     #(TIMEOUT_NS);
     $fatal(1, "CHECK RESET X FAIL: time-out, reset never completed");
@@ -149,12 +178,25 @@ module reset_x_tb;
     $display("FIGURE samples %0d", samples);
     $display("FIGURE link_clk_edges %0d", link_edges);
     $display("FIGURE axi_clk_edges %0d", axi_edges);
+    $display("FIGURE axi_samples_in_reset %0d", axi_samples_in_reset);
+    $display("FIGURE axi_loud_samples_in_reset %0d", axi_loud_samples);
     if (link_edges < 1000 || axi_edges < 500) begin
       $error("CHECK RESET X FAIL: the clocks did not run (%0d and %0d edges)", link_edges, axi_edges);
-    end else if (failures) begin
-      $error("CHECK RESET X FAIL: %0d unknown samples on control outputs", failures);
     end else begin
-      $display("CHECK RESET X PASS: no control output unknown in %0d samples over %0.0f ns", samples, CHECK_NS);
+      if (failures) begin
+        $error("CHECK RESET X FAIL: %0d unknown samples on control outputs", failures);
+      end
+      if (axi_loud_samples) begin
+        $error("CHECK RESET X FAIL: %0d samples with an AXI ready or valid output unknown or high while the AXI domain is in reset",
+               axi_loud_samples);
+      end
+      if (!axi_readies_up) begin
+        $error("CHECK RESET X FAIL: the AXI readies never rose");
+      end
+      if (!failures && !axi_loud_samples && axi_readies_up) begin
+        $display("CHECK RESET X PASS: no control output unknown in %0d samples over %0.0f ns, AXI outputs low in %0d samples of reset",
+                 samples, CHECK_NS, axi_samples_in_reset);
+      end
     end
     $finish;
   end

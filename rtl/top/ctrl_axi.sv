@@ -3,10 +3,15 @@
 // from a registered address, and reads the old value of a register that a write
 // changes on the same edge. After a relock write the slave takes no new
 // transaction and asks for the relock once every response has been taken.
+//
+// live is high once the AXI domain has taken a clocked reset since rst_n. Until
+// then the slave's flops may hold their power-up values, so its ready and valid
+// outputs, its handshakes and its write execution are all qualified by live.
 
 module ctrl_axi (
   input  logic        clk,
   input  logic        rst,
+  input  logic        live,
 
   input  logic        axi_awvalid,
   input  logic [9:0]  axi_awaddr,
@@ -53,12 +58,24 @@ module ctrl_axi (
   logic relock_hold;
   logic relock_hold_next;
   logic relock_sent;
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
+
+  // Ready and valid outputs, low until the AXI domain is live
+  assign axi_awready = awready_q & live;
+  assign axi_wready = wready_q & live;
+  assign axi_arready = arready_q & live;
+  assign axi_bvalid = bvalid_q & live;
+  assign axi_rvalid = rvalid_q & live;
 
   assign aw_take = axi_awvalid & axi_awready;
   assign w_take = axi_wvalid & axi_wready;
   assign ar_take = axi_arvalid & axi_arready;
 
-  assign wr_en = aw_held & w_held;
+  assign wr_en = aw_held & w_held & live;
 
   // Next state of the channels
   assign aw_held_next = aw_take | (aw_held & ~wr_en);
@@ -74,13 +91,13 @@ module ctrl_axi (
     if (rst) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
       read_held <= 1'b0;
-      axi_bvalid <= 1'b0;
+      bvalid_q <= 1'b0;
       write_error <= 1'b0;
-      axi_rvalid <= 1'b0;
+      rvalid_q <= 1'b0;
       axi_rdata <= 32'd0;
       read_error <= 1'b0;
       relock_hold <= 1'b0;
@@ -88,12 +105,12 @@ module ctrl_axi (
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
-      axi_awready <= ~aw_held_next & ~bvalid_next & ~relock_hold_next;
-      axi_wready <= ~w_held_next & ~bvalid_next & ~relock_hold_next;
-      axi_arready <= ~ar_take & ~rvalid_next & ~relock_hold_next;
+      awready_q <= ~aw_held_next & ~bvalid_next & ~relock_hold_next;
+      wready_q <= ~w_held_next & ~bvalid_next & ~relock_hold_next;
+      arready_q <= ~ar_take & ~rvalid_next & ~relock_hold_next;
       read_held <= ar_take;
-      axi_bvalid <= bvalid_next;
-      axi_rvalid <= rvalid_next;
+      bvalid_q <= bvalid_next;
+      rvalid_q <= rvalid_next;
       relock_hold <= relock_hold_next;
       relock_sent <= relock_sent | relock_go;
       if (wr_en) begin

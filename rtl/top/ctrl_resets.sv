@@ -27,6 +27,8 @@ module ctrl_resets (
 
   // Stop the divider only after the AXI logic has seen its reset. That takes up
   // to three clk_axi edges (six core cycles), so the chain holds eight flops.
+  // After power-up the chain's own state may stop the divider sooner; axi_live
+  // then keeps the AXI slave quiet until its clocked reset.
   localparam int DIVIDER_STAGES = 8;
 
   logic core_sync_n;

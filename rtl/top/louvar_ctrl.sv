@@ -102,6 +102,7 @@ module louvar_ctrl (
   ctrl_axi u_axi (
     .clk         (clk_axi),
     .rst         (rst_axi),
+    .live        (axi_live),
     .axi_awvalid (axi_awvalid),
     .axi_awaddr  (axi_awaddr[11:2]),
     .axi_awready (axi_awready),
