@@ -64,10 +64,10 @@ reason = "address bits 1 and 0 are ignored, and no register field lies above bit
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "rst_axi_n", "u_ctrl.u_pll_seq.pll_ready*"]
+from = ["rst_n"]
 to = ["u_ctrl.u_resets.axi_reset_taken*"]
 modes = ["func"]
-reason = "the flag is cleared together with the AXI reset synchronizer and set only on a clk_axi edge after that synchronizer has released, so its own release never meets a changing input"
+reason = "the flag is cleared by rst_n alone and set only on a clk_axi edge at which the AXI reset synchronizer, which rst_n also clears, has released, so at the release of rst_n its input is still 0"
 
 [[crossing]]
 scheme = "other"
@@ -86,6 +86,7 @@ reason = "the fall of rst_n clears the AXI domain's live flag at once, which mas
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_axi_n"]
+to = ["u_ctrl.u_resets.u_sync_core*", "u_ctrl.u_resets.u_sync_axi*", "u_ctrl.u_resets.u_sync_div*", "u_ctrl.u_resets.u_sync_ref*"]
 modes = ["func"]
 reason = "outside resets, each asserted in the reset synchronizers of its domains and released on their own clocks"
 

@@ -80,12 +80,15 @@ module ctrl_resets (
 
   assign rst_axi = test_reset | (~test_mode & axi_stage[1]);
 
-  // PLL_CFG and the relock toggle outlive the AXI reset, so they take writes only
-  // once the AXI logic has had one clocked reset since its sources asserted. After
-  // power-up the first clk_axi edges can meet the stages in any state, so the
-  // stages count only after the synchronizer has released.
-  always_ff @(posedge clk_axi or negedge axi_source_n) begin
-    if (!axi_source_n) begin
+  // The AXI domain is live once it has taken a clocked reset since rst_n. After
+  // power-up the first clk_axi edges can meet the slave and the stages in any
+  // state, so the stages count only after the synchronizer has released. Only
+  // rst_n clears the flag asynchronously. rst_axi_n and pll_ready reach it through
+  // the clocked AXI reset, so they change axi_live only on clk_axi edges. It
+  // enables the AXI slave's outputs and handshakes and the writes of PLL_CFG and
+  // the relock toggle, which rst_n alone resets.
+  always_ff @(posedge clk_axi or negedge rst_n) begin
+    if (!rst_n) begin
       axi_reset_taken <= 1'b0;
     end else if (axi_stage[1] && axi_sync_n) begin
       axi_reset_taken <= 1'b1;
