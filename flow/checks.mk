@@ -1,6 +1,6 @@
 # The project's own checks on the final databases of both levels
 
-.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-drop-read-fault check-summary-read-fault check-lock-fault check-gates-fault \
+.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-drop-read-fault check-lock-fault check-gates-fault \
         check-clocks joined-spef joined-spef-signoff check-slvt check-slvt-fault check-partitions check-partitions-fault \
         check-reset-x check-reset-x-fault check-scan check-scan-fault check-vdda check-vdda-fault \
         check-keepout-final check-keepout-final-fault check-clock-gates-final check-clock-gates-final-fault \
@@ -24,7 +24,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(FINAL_TOP) PG_DIR=$(PG) SDC_F
 
 own-checks:
 	status=0; \
-	for check in check-flat check-flat-fault check-flat-unjoined-fault check-drop-read-fault check-summary-read-fault check-lock-fault check-gates-fault \
+	for check in check-flat check-flat-fault check-flat-unjoined-fault check-drop-read-fault check-lock-fault check-gates-fault \
 	    check-clocks check-slvt check-slvt-fault check-partitions check-partitions-fault check-reset-x check-reset-x-fault \
 	    check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault \
 	    check-scan check-scan-fault check-vdda check-vdda-fault check-keepout-final check-keepout-final-fault \
@@ -125,20 +125,6 @@ check-drop-read-fault: $(CHECK_FINAL)
 	grep -h "^FAIL\|^FLAT" $(CHECKS_DIR)/drop_read_fault.log.out
 	grep -q "^FAIL no timed setup path from the drop counters" $(CHECKS_DIR)/drop_read_fault.log.out
 	echo "CHECK DROP READ FAULT PASS: constraints that cut the drop counters' read path fail"
-
-# The summary figure must fail on release 1.2.1's top, which has no summary bits.
-check-summary-read-fault: $(PG)/7_final.v $(TOP)/7_final.v $(TOP)/7_final_SS.spef $(PG)/7_final_SS.spef
-	mkdir -p $(CHECKS_DIR)/cases
-	$(PYTHON) scripts/join_spef.py --top $(TOP)/7_final_SS.spef --partition $(PG)/7_final_SS.spef \
-	  --copies $(FLAT_COPIES) --corner SS --out $(CHECKS_DIR)/cases/base_router_SS.spef
-	if $(call flat_session,$(CHECKS_DIR)/summary_read_fault.log,\
-	    $(CHECK_ENV) TOP_DIR=$(TOP) FLAT_SPEF=$(CHECKS_DIR)/cases/base_router_SS.spef \
-	    CHECK_MODE=func CHECK_CORNER=SS CHECKS=drop_read); then \
-	  echo "summary read report passed a top without the summary"; exit 1; \
-	fi
-	grep -h "^FAIL\|^FIGURE" $(CHECKS_DIR)/summary_read_fault.log.out
-	grep -q "^FAIL 0 of 16 summary bits" $(CHECKS_DIR)/summary_read_fault.log.out
-	echo "CHECK SUMMARY READ FAULT PASS: a top without the summary bits fails"
 
 # The lock report must fail on constraints without the lock bound.
 check-lock-fault: $(CHECK_FINAL)

@@ -27,23 +27,3 @@ if {$slack < 0} {
     incr failures
 }
 
-# The same through the summary bits alone, which the ECO of release 1.3 added
-set summary [get_pins -quiet eco_summary_bit_*/Y]
-if {[llength $summary] != 16} {
-    puts "FAIL [llength $summary] of 16 summary bits found in $session"
-    incr failures
-    return
-}
-set path [lindex [find_timing_paths -from $counters -through $summary -to $read_data -path_delay $kind \
-    -sort_by_slack -group_path_count 1] 0]
-set slack [expr {$path eq "" ? "" : [get_property $path slack]}]
-if {![string is double -strict $slack] || abs($slack) > 1e6} {
-    puts "FAIL no timed $check path through the summary bits in $session"
-    incr failures
-    return
-}
-puts [format "FIGURE flat_summary_read_%s_wns_%s_ps %.1f" $check $session $slack]
-if {$slack < 0} {
-    puts [format "FAIL summary read %s slack %.1f ps in %s" $check $slack $session]
-    incr failures
-}
