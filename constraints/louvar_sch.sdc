@@ -108,9 +108,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The register files and the PLL have a typical view only.
+# The register files, the PLL and the port groups' SRAMs have a typical view only. The SRAMs are
+# in the design only where the plane is linked flat with the port groups' netlists (the flat
+# checks and the hand-off); the top's own flow sees each port group as one block.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */louvar_pll}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */louvar_pll}]
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x128"]]} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+}
 
 source /opt/signoff/sdc.tcl
 

@@ -1,6 +1,6 @@
 # The project's own checks on the final databases of both levels
 
-.PHONY: own-checks check-flat check-flat-fault check-flat-unjoined-fault check-drop-read-fault check-lock-fault check-gates-fault \
+.PHONY: own-checks check-flat check-flat-fault check-flat-derate-fault check-flat-unjoined-fault check-drop-read-fault check-lock-fault check-gates-fault \
         check-clocks joined-spef joined-spef-signoff check-slvt check-slvt-fault check-partitions check-partitions-fault \
         check-reset-x check-reset-x-fault check-scan check-scan-fault check-vdda check-vdda-fault \
         check-keepout-final check-keepout-final-fault check-clock-gates-final check-clock-gates-final-fault \
@@ -24,7 +24,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(FINAL_TOP) PG_DIR=$(PG) SDC_F
 
 own-checks:
 	status=0; \
-	for check in check-flat check-flat-fault check-flat-unjoined-fault check-drop-read-fault check-lock-fault check-gates-fault \
+	for check in check-flat check-flat-fault check-flat-derate-fault check-flat-unjoined-fault check-drop-read-fault check-lock-fault check-gates-fault \
 	    check-clocks check-slvt check-slvt-fault check-partitions check-partitions-fault check-reset-x check-reset-x-fault \
 	    check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault \
 	    check-scan check-scan-fault check-vdda check-vdda-fault check-keepout-final check-keepout-final-fault \
@@ -92,6 +92,20 @@ check-flat-fault: $(CHECK_FINAL)
 	grep -h "^FIGURE\|^FAIL\|^FLAT" $(CHECKS_DIR)/flat_fault.log.out
 	grep -q "^FLAT func_SS FAIL" $(CHECKS_DIR)/flat_fault.log.out
 	echo "CHECK FLAT FAULT PASS: the flat check fails a 900 ps core clock"
+
+# The flat check must fail on constraints without the 10% derate on the port groups' SRAMs, late
+# and early at all 16 of them.
+check-flat-derate-fault: $(CHECK_FINAL)
+	mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/sram_derate_sdc.py $(TOP_SDC) $(CHECKS_DIR)/cases/no_sram_derate.sdc
+	if $(call flat_session,$(CHECKS_DIR)/derate_fault.log,\
+	    $(CHECK_ENV) SDC_FILE=$(CHECKS_DIR)/cases/no_sram_derate.sdc FLAT_SPEF=$(PARASITICS)/router_SS.spef \
+	    CHECK_MODE=func CHECK_CORNER=SS CHECKS=); then \
+	  echo "flat check passed constraints without the SRAM derate"; exit 1; \
+	fi
+	grep -h "^FIGURE flat_sram\|^FAIL SRAM\|^FLAT" $(CHECKS_DIR)/derate_fault.log.out
+	grep -q "^FAIL SRAM derate off 1.10 late at 16 and off 0.90 early at 16 of 16 SRAMs in func_SS" $(CHECKS_DIR)/derate_fault.log.out
+	echo "CHECK FLAT DERATE FAULT PASS: constraints without the SRAM derate fail at all 16 SRAMs"
 
 # The flat check must fail on the plane SPEF with each boundary net left in its two parts, as
 # each level's own SPEF gives it. These sessions also give the clock arrival and port-group slack

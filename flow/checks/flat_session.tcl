@@ -130,6 +130,7 @@ if {$mode eq "shift"} {
     }
 }
 
+source [file dirname [info script]]/sram_derate.tcl
 if {"gates" in $checks} {
     source [file dirname [info script]]/gate_checks.tcl
 }
