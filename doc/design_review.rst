@@ -12,6 +12,7 @@ the RTL freeze, and B2 one that the gate simulation of release 1.0 found. H1 and
 of the hand-off set of release 1.1, and C1 to C5 come from the review of the clock gating and
 hold recovery of release 1.2. E1 to E5 come from the review of the release 1.3 plan, which
 makes ``DROP_SUMMARY`` and revision 2 of ``ID`` as a functional ECO of release 1.2.1's routed
+top. A1 to A3 are faults of release 1.3's top, which release 1.3.1 mends in a new layout of the
 top. T1 to T5 name the run that applies each reset alone in
 mid-traffic, with an access in the first cycle after it ends. The fixes are in the plan and the interface specification, and any
 later change to the architecture is reviewed the same way.
@@ -365,6 +366,46 @@ Bench runs are named by their plusargs, such as ``test=errors``.
        checks into the existing runs.
      - the bench on the patched RTL, and sign-off's design and bench checks
        on the ECO's configuration
+   * - A1
+     - The slave's ready and valid flops power up at 1, the AXI reset's
+       stages at 01 and the divider's chain at all ones. ``clk_axi`` gives
+       fewer than three edges before ``rst_n`` rises, so the readies are high
+       while ``rst_n`` is low, a read presented early is accepted on the first
+       ``axi_clk`` edge after the release and then lost to the clocked AXI
+       reset, and a write to ``PLL_CFG`` gets no B response.
+     - serious
+     - The five ready and valid outputs, the three handshakes and write
+       execution are qualified by ``axi_live``, which ``rst_n`` clears
+       asynchronously and which rises only after the AXI domain's clocked
+       reset.
+     - ``check-axi-powerup`` (with that power-up state, a read and a write
+       presented before the release) and ``check-reset-x``, which fails on an
+       unknown or high AXI ready or valid output while the AXI domain is in
+       reset; each with a fault case on a slave without the qualification
+   * - A2
+     - ``rst_axi_n`` falls inside the setup window of the ``clk_axi`` edge at
+       which a write to ``PLL_CFG`` executes. ``axi_live`` was cleared
+       asynchronously by ``rst_n``, ``pll_ready`` and ``rst_axi_n``, so the
+       load enable of ``PLL_CFG`` and the relock toggle, which only ``rst_n``
+       resets, changed inside their window, and REFDIV or FBDIV could keep a
+       mix of the old and new settings.
+     - serious
+     - ``axi_live`` is cleared asynchronously by ``rst_n`` alone, and
+       ``rst_axi_n`` and ``pll_ready`` reach it through the clocked AXI reset.
+       The crossing entries name their destinations.
+     - sign-off's crossing check, which fails on release 1.2.1's top with the
+       narrowed entries (``rst_axi_n`` and ``pll_ready`` to the flag)
+   * - A3
+     - The top's constraints derated the register files and the PLL by 10%
+       but the port groups' SRAMs only by the global 5%, so the flat check
+       and the hand-off constraints timed each SRAM's clock-to-output arc
+       about 11 ps short each way.
+     - minor
+     - The top's constraints derate ``fakeram_256x128`` by 10% where its
+       instances are linked, which is only in the flat sessions and the
+       hand-off.
+     - the flat check, which reports each SRAM's derate and fails without it
+       (``check-flat-derate-fault``)
    * - T1
      - ``rst_n`` falls with cells in every queue and rises again.
      - reset

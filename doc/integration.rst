@@ -239,19 +239,19 @@ A normal start:
    pulses, since the egress credit counters start at zero.
 
 ``CTRL.SOFT_RESET`` is cleared by ``rst_n`` as well as by the AXI reset, so that no power-up
-value can hold the core in reset until ``axi_clk`` runs. Release 1.0 lacked that clear: when the
-register powered up at 1, ``axi_clk`` started a few cycles before ``in_ready`` rose rather than
-six cycles after. From release 1.2 the register acts on the core only once the AXI domain has
-taken its clocked reset. Before that, on the first ``clk_axi`` edges after the PLL locks, the
-AXI slave still holds its power-up state, and in release 1.1 a write decoded from it could
-reset the core again just after ``in_ready`` had risen.
+value can hold the core in reset until ``axi_clk`` runs. From the time ``rst_n`` is low until
+the AXI domain has taken its clocked reset, ``axi_awready``, ``axi_wready``, ``axi_arready``,
+``axi_bvalid`` and ``axi_rvalid`` are low whatever the power-up state, and the slave takes no
+transaction. A master may present its first request before the readies rise and hold it.
 
 To run the PLL at another setting, write the setting to ``PLL_CFG`` (0x080), then write 1 to
 ``PLL_CMD`` (0x084) and wait for its write response. The block then drops its readies,
 resets the core and AXI domains, relocks and starts again as in steps 3 to 5, so cells held
 in the plane are lost and the link layers start again from their credits. ``PLL_STATUS``
 (0x088) then reads the applied setting. A setting at which the PLL never locks is cleared
-only by ``rst_n``. What each reset does at the ports, and the order of accesses around a
+only by ``rst_n``. The analog team gives no lock range. The PLL's simulation model locks when
+REFDIV is not 0 and 100 MHz x FBDIV / REFDIV is from 400 to 1,200 MHz. The plane is timed at
+850 MHz only. What each reset does at the ports, and the order of accesses around a
 relock, are specified in the "Louvar-SCH interface", sections Resets and Where requests meet.
 
 Power

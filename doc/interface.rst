@@ -348,11 +348,12 @@ low. The link layer is expected to give its free buffers as credits again after
 ``eg_ready`` rises.
 
 A cell is started only while the counter is not zero, and it takes one credit
-at word 0. It goes out as 16 words on consecutive cycles with ``eg_valid``
-high, ``eg_sop`` on word 0 and ``eg_eop`` on word 15. The next cell may start
-in the cycle after word 15. Whether a pulse on ``eg_credit`` in the same cycle
-as a start can be used by that start is left free. The testbench checks only
-that the cells started do not outnumber the credits given.
+when it is started, two cycles before its word 0 is on ``eg_data``. It goes out
+as 16 words on consecutive cycles with ``eg_valid`` high, ``eg_sop`` on word 0
+and ``eg_eop`` on word 15. The next cell may start in the cycle after word 15.
+Whether a pulse on ``eg_credit`` in the same cycle as a start can be used by
+that start is left free. The testbench checks only that the cells started do
+not outnumber the credits given.
 
 Order, latency and throughput
 =============================
@@ -369,8 +370,8 @@ contention it is at most 38 cycles for every input, output and epoch phase.
 With input i sending its k-th cell to output (i + k) mod 16 at line rate on all
 ports, and credits returned promptly at the egress side, the plane must deliver
 at least 435.0 Gb/s. Uniform random traffic at full load is expected to deliver
-about 97% of line rate, and falls short of it because the scheduler's match is
-maximal but not maximum.
+about 97% of line rate (about 421 Gb/s), and falls short of it because the
+scheduler's match is maximal but not maximum.
 
 Registers
 =========
@@ -462,23 +463,25 @@ are ignored. Bits not listed read as 0 and ignore writes.
      - RO
      -
      - [3:0] REFDIV, [15:8] FBDIV, [17:16] BANDWIDTH as applied to the PLL,
-       [24] LOCK
+       [24] LOCK, undefined in test mode
 
 ``PLL_CFG`` and the relock toggle behind ``PLL_CMD`` are reset by ``rst_n``
 only. The other RW registers reset with the AXI domain, and the ``DROP``
 counters reset with the core domain. ``DROP[p]`` counts on the core clock and
-misses no drop, and a write with any data and any strobes clears it. The
-register values reach the core domain a few cycles after a write.
+misses no drop, and a write with any data and any strobes clears it. A new
+register value is in use in the core at the latest two ``link_clk`` cycles
+after ``axi_bvalid`` rises for its write. Until then, a sample or a cell's
+admission may use either value.
 
 ``DROP_SUMMARY`` lets a driver find the ports that dropped cells in one read
 and then read and clear only their counters. It is read as ``DROP[p]`` is, at
 one core cycle between the read's acceptance and its response, and bit p is 1
-when ``DROP[p]`` is not 0 in that cycle. Clearing ``DROP[p]`` clears bit p,
-and a drop in the clear's core cycle leaves bit p at 1, as it leaves the
-counter at 1. A write to ``DROP_SUMMARY`` answers OKAY and changes nothing.
-The register follows the counters through every reset, so it is 0 after
-``rst_n``, a soft reset and a relock, and keeps its value through
-``rst_axi_n``.
+when ``DROP[p]`` is not 0 in that cycle. Clearing ``DROP[p]`` clears bit p, and
+a drop in the clear's core cycle leaves bit p at 1, as it leaves the counter at
+1. A drop reaches its counter with the same delay on every port. A write to
+``DROP_SUMMARY`` answers OKAY and changes nothing. The register follows the
+counters through every reset, so it is 0 after ``rst_n``, a soft reset and a
+relock, and keeps its value through ``rst_axi_n``.
 
 ``DROP_SUMMARY`` and revision 2 of ``ID`` are present from release 1.3 on. In
 release 1.2.1 and earlier, offset 0x02C is unmapped and answers SLVERR, and
@@ -523,8 +526,10 @@ AXI write address and data
    Its B follows, and only after B is taken are a new AW and W accepted.
 
 A read and a write of one register
-   If a read and a write can both execute in the same cycle, the read goes
-   first and returns the old value. The write takes effect in that cycle.
+   A write executes at the ``axi_clk`` edge after the later of its AW and W
+   handshakes, and a read at the edge after its AR handshake. If a read and a
+   write execute at the same edge, the read goes first and returns the old
+   value. The write takes effect at that edge.
 
 A drop and the clear of its counter
    A write to ``DROP[p]`` clears it for exactly one core cycle. A drop in the
@@ -556,7 +561,8 @@ A relock write with a response held and a read pending
    its data, with the value before the relock. The relock starts only when all
    accepted transactions have had their B or R handshake, however long
    ``axi_bready`` or ``axi_rready`` is held low. Exactly one relock follows
-   each such write. The AXI domain is then reset, and the master's next
+   each such write. If ``rst_axi_n`` falls before those handshakes, the write
+   starts no relock. The AXI domain is then reset, and the master's next
    transactions are accepted after ``pll_ready`` rises again.
 
 Resets
@@ -601,9 +607,12 @@ While ``rst_n`` is low, ``link_clk`` runs at the default setting once the
 PLL has locked, so that the clocked resets act. ``axi_clk`` stops low about
 eight ``link_clk`` cycles after ``rst_n`` falls, because the divide-by-2 is
 held in reset with the rest of the plane, and it starts again when the PLL
-is ready after ``rst_n`` rises. During a relock both clocks stop low while the
-PLL is in reset, and they run at the new frequency only once the PLL has
-locked. ``link_clk`` is also low before the PLL first locks. Until the PLL
+is ready after ``rst_n`` rises. During a relock the PLL takes the new setting
+one reference cycle before its reset, so both clocks can change towards the new
+frequency for up to one reference cycle before they stop low. They start again
+at the new frequency once the PLL has locked. When ``rst_n`` falls while the PLL
+runs at another setting, ``link_clk`` changes to the default setting at once,
+without stopping. ``link_clk`` is also low before the PLL first locks. Until the PLL
 has first locked and the divide-by-2 has first been reset, ``axi_clk`` holds
 the power-up value of the divider, which is unknown. From then on a stopped
 clock never rests high, so the first edge after a stop is always a rising one.

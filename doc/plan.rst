@@ -170,8 +170,9 @@ Priority rotation
 -----------------
 
 The priority diagonal moves by one each epoch and takes a new pseudo-random
-offset after each 16 epochs. Let e count epochs from the end of the core reset,
-and let L be a 16-bit LFSR that is loaded with 0xACE1 at the core reset and
+offset after each 16 epochs. The scheduler samples at the ``link_clk`` edge at
+which ``in_ready`` rises, which is epoch 0, and at every 16th edge after it. Let
+e count epochs from there, and let L be a 16-bit LFSR that is loaded with 0xACE1 at the core reset and
 shifted once at the end of each epoch in which e mod 16 is 15. A shift moves L
 right by one bit and puts L[0] ^ L[2] ^ L[3] ^ L[5] into L[15], which is the
 Fibonacci form of x^16 + x^14 + x^13 + x^11 + 1 with a period of 65,535. The
@@ -305,11 +306,17 @@ synchronous reset or none, because ASAP7 has no scan flop with an asynchronous r
 ``CTRL.SOFT_RESET`` holds the core reset synchronizer asynchronously. The AXI reset acts only
 on ``clk_axi``, which does not run before the PLL first locks, so the register is also cleared
 by ``rst_n``: a power-up value of 1 would otherwise hold the core in reset until ``clk_axi``
-runs, and ``in_ready`` would rise after ``axi_clk`` starts rather than before it. On the
-first ``clk_axi`` edges after the PLL locks, though, the AXI reset's own two stages and the
-slave still hold power-up values, and a write decoded from them can set the register. The
-core synchronizer therefore takes the soft reset only while ``axi_live`` is high, which it is
-once the AXI domain has taken a clocked reset (review row C5).
+runs, and ``in_ready`` would rise after ``axi_clk`` starts rather than before it.
+
+After power-up the first ``clk_axi`` edges can meet the AXI reset's own two stages and the
+slave in any state, and the divider's reset chain can stop ``clk_axi`` again before the
+clocked reset has reached the slave. The flag ``axi_live`` marks the AXI domain as live once
+it has taken a clocked reset since ``rst_n``. Only ``rst_n`` clears it asynchronously, and
+``rst_axi_n`` and ``pll_ready`` reach it through the clocked AXI reset, so they change it
+only on ``clk_axi`` edges. While it is low, the slave's ready and valid outputs are low and it
+takes no handshake and executes no write (review row A1). The core synchronizer takes the
+soft reset only while it is high (review row C5), and it enables the loads of ``PLL_CFG`` and
+the relock toggle, which ``rst_n`` alone clears (review row A2).
 
 The divider has a synchronizer of its own and does not take the soft reset. If
 it did, setting ``CTRL.SOFT_RESET`` would stop ``clk_axi`` before the write
@@ -363,7 +370,7 @@ Sequencer
 
 The sequencer runs on ``clk_ref``. Its flops that drive the PLL's ``reset`` and
 control pins are cleared asynchronously by ``rst_n`` to reset = 0 and the
-default setting, and they are not scanned. While ``rst_n`` is low the PLL
+default setting outside test mode, and they are not scanned. While ``rst_n`` is low the PLL
 therefore keeps running at the default setting, and the clocked resets in the
 plane can act. After ``rst_n`` rises, and after each relock command, the
 sequencer steps through the following:
@@ -810,18 +817,13 @@ downstream credits. ``make model`` runs its checks, and
 
    * - traffic
      - plane throughput, model
-     - testbench
    * - input i sends its k-th cell to output (i + k) mod 16
-     - 435.20 Gb/s (100%)
-     - 435.37 Gb/s
+     - 435.20 Gb/s
    * - uniform random outputs at full load
-     - 421.09 Gb/s (96.8%)
-     - 410.43 Gb/s (94.3%)
+     - 421.09 Gb/s
 
-The testbench's figures come from the bench runs ``test=workload`` and
-``test=uniform`` recorded with the sign-off of top-21. The model counts whole
-epochs and assumes ideal link layers, and the bench measures over a window of
-real traffic.
+The model counts whole epochs and assumes ideal link layers. The testbench
+measures over a window of real traffic, and the README gives its figures.
 
 With all 16 inputs sending to output 0 and output 0 drained at a fixed fraction
 of line rate, the model counts grants per input over 8,192 epochs. Without the
@@ -838,132 +840,27 @@ LFSR offset, inputs starve as described under Priority rotation.
    1/16   32          23                  43                 15
    =====  ==========  ==================  =================  ======================
 
-Release 1.3: a functional ECO of the top
-========================================
+Drop summary
+============
 
-Release 1.3 adds one read-only register, ``DROP_SUMMARY`` at 0x02C, whose bit p
-is 1 while ``DROP[p]`` is not 0, and raises the revision in ``ID`` to 2
+Release 1.3 added one read-only register, ``DROP_SUMMARY`` at 0x02C, whose bit
+p is 1 while ``DROP[p]`` is not 0, and raised the revision in ``ID`` to 2
 (0x4C53_4302). A driver can then find the ports that dropped cells in one read
 and read and clear only their counters. The register is specified in the
-"Louvar-SCH interface", section Registers. No port, other register or field,
-or transfer's timing changes. Each bit is the OR of one counter's 16 bits,
-read by the register block over the same timed path as ``DROP[p]``, and the
-change adds no register bit, so the clock tree, the clock gates and the scan
-chains stay as built. The port group does not change.
-
-Why an ECO
-----------
-
-Release 1.2.1 (layouts pg-09 and top-30) is signed off and its hand-off views
-are in use, so the change is made as a functional ECO of its routed top rather
-than by a new build, which would place and route everything again. Every
-placed cell of the top that the patch does not replace keeps its place, and
-the clock tree, the pins, the outline and the port group with all its views
-are kept. The frozen RTL, testbench, reference model and scripts stay as they
-are, so that ``make`` still rebuilds release 1.2.1's database from them.
-
-The patch
----------
-
-The change is kept in ``eco/`` as unified diffs against the frozen tree. ``make
-eco-source`` applies them to a copy in the build folder
-(``build/louvar_sch_eco``), and the patched RTL is synthesized by the top's own
-synthesis script with its own constraints. That netlist is the ECO's functional
-netlist.
-
-The registers to patch are found by comparing every register's next-state
-function in the two netlists. Registers are matched by name without the
-cell-type suffix that synthesis appends, because that suffix differs between
-builds. Mapping 0x02C changes the error decodes as well as the read data, so
-the registers are ``axi_rdata[15:0]`` (bits 0 and 1 carry the ``ID`` change
-too), ``read_error`` and ``write_error`` (review row E1).
-
-The patch is written at the gate level rather than copied from the new
-netlist. Only register names match between the two netlists, so a copied cone
-would bring the 16:1 counter multiplexer and the read multiplexer in again
-under new names, several hundred cells in place of a few (review row E2).
-Offset 0x02C reads 0 in release 1.2.1, so the summary bit can be ORed into the
-existing read data without taking anything out. The patch contains:
-
-* an OR tree over each counter's 16 bits, one per port, built as an AND of
-  the flops' inverted outputs
-* the decode of 0x02C, gated by the cycle in which the read-data register
-  loads (the held read, outside the AXI reset)
-* an OR gate in front of each ``axi_rdata[15:0]`` input, which adds the
-  summary bit while 0x02C is read
-* both error decodes with 0x02C mapped
-* the ``ID`` constants of bits 0 and 1
-
-That is about 110 cells. Equivalence of the ECO netlist with the patched
-synthesis proves the patch, with ``scan_en`` held at 0.
-
-The layout stage
-----------------
-
-The ECO starts from the routed top of release 1.2.1 and pg-09 as ``make``
-rebuilds them from the frozen files at four threads. The rebuilt top's final
-DEF must equal top-30's (``make eco-base`` compares its MD5) before the ECO
-runs. The ECO is a stage of its own name in its own build folder, because the
-base's routed repair is already the stage ``eco``. The router follows only the
-edits made inside its incremental session, so the first session holds the
-logic, the placement and the repair, and each step saves its database:
-
-#. ``1_logic``: the incremental global route is started and the gates are
-   added to the netlist.
-#. ``2_place``: fill is removed within 3 um of each new cell's place, which is
-   the centre of the pins that the cell joins, and detailed placement
-   legalizes the new cells with every other cell locked.
-#. ``3_global_route``: repair runs inside the incremental route, with the new
-   nets estimated from their placement and every other net on the base's
-   extracted parasitics. Detailed placement follows with every start cell
-   locked, the wires of every net whose pins changed are destroyed (about 300,
-   because the OR trees load all 256 counter bits), and the incremental route
-   is ended. It must leave no overflow.
-#. ``4_route``: detailed route.
-#. ``5_repair``: the whole design is timed on extracted parasitics. Where a
-   slack falls below the routed repair's margins of the base (10 ps setup,
-   5 ps hold) or a pin exceeds its slew, capacitance or fanout limit, the
-   base's routed repair runs with every start cell locked.
-#. ``7_final``: fill, the final views, extraction and the GDS with the port
-   groups merged in, as in the base.
-
-The whole design is timed, not only the new paths, because the router also
-moves neighbouring wires and clock trunk wires whatever their wire type, so
-hold can change on paths that the patch does not touch (review row E3).
-
-The new read path runs from the 256 counter flops through the OR trees into
+"Louvar-SCH interface", section Registers. Each bit is the OR of one counter's
+16 bits, read by the register block over the same timed path as ``DROP[p]``,
+so it adds no register bit. The read path runs from the 256 counter flops into
 the AXI read-data register, from ``clk_core`` to ``clk_axi``. Every ``clk_axi``
 edge is a ``clk_core`` edge, so the path is timed in one core period, about
-1,085 ps after uncertainty and derate. The counters need not sit in the west
-column, so new cells can land in the crowded band above the port groups.
+1,085 ps after uncertainty and derate.
 
-Sign-off of the ECO
--------------------
-
-The ECO has its own sign-off configuration (``signoff/louvar_sch_eco.toml``)
-with the same limits as the top, a ``[frozen]`` table and its own goals. The
-frozen table compares the ECO's top with release 1.2.1's database for ports,
-pins, pin order, outline, placement and clock tree. Gates that a patch removes
-are listed under ``except`` with their reason. This patch removes none, so the
-table has no ``except`` list. Fill is never listed, because it is compared only
-under base layers and a name that matches nothing fails the check (review row
-E4). The goals are that no start cell moves, that
-at most 200 cells are added and that the clock tree is unchanged.
-
-``make signoff`` builds the base, applies the ECO and signs off ``louvar_pg``
-and the ECO's top, with the project's own checks on the ECO's layout, and the
-hand-off views are rebuilt from it.
-
-The testbench already has twelve runs, the most that sign-off takes, so the
-patch puts the new checks into the existing runs: drops on chosen ports in
-mid-traffic, the summary after each counter's clear, a drop in the clear's
-core cycle, each reset alone with a read in the first cycle after it, and a
-write to 0x02C that answers OKAY and changes nothing. It also edits the
-expectations that the change makes untrue, which are 0x02C among the unmapped
-offsets and the expected ``ID`` (review row E5). Mutants, coverage, gate
-simulation, equivalence against the patched synthesis and the patched RTL, the
-scan and clock-gate checks, flat timing, the four-state reset check and the
-clock check run on the ECO's design as they do on release 1.2.1's.
+Release 1.3 was made as a functional ECO of release 1.2.1's routed top, with
+the change kept as patches in ``eco/`` and the ECO's own layout stage and
+sign-off configuration (review rows E1 to E5, run record "eco-01 and eco-02").
+Release 1.3.1 lays the top out again from RTL that holds the change and the
+mends of review rows A1 to A3, because those change the top's logic and
+constraints again. The ECO's patches, scripts and configuration stay in the
+tree outside the build and CI, and run at commit ``193a799``.
 
 Estimates
 =========
