@@ -472,30 +472,28 @@ missing clock, an unclocked register, or an unconstrained endpoint that the proj
 constraints do not leave unconstrained in the flat check as well. ``make handoff-check-fault``
 shows that constraints without ``clk_axi`` fail it.
 
-Release 1.3
-===========
+Release 1.3.1
+=============
 
-Release 1.3 adds the register ``DROP_SUMMARY`` at 0x02C and revision 2 of ``ID``, as
-specified in the "Louvar-SCH interface", section Registers. It is made as a functional ECO of
-release 1.2.1's routed top. The ECO keeps the top's ports, pins, outline, clock tree and every
-placed cell, and the port group is not touched. A driver that
-must serve both releases can tell them apart by the low byte of ``ID``, which is 1 in release
-1.2.1 and 2 in release 1.3.
+Release 1.3.1 keeps the ports, registers and timing of release 1.3 (``ID`` reads 0x4C53_4302)
+and mends three faults of its top. The AXI ready and valid outputs are low from the time
+``rst_n`` is low until the AXI domain has taken its clocked reset, whatever the power-up state,
+so a request presented before the readies rise is taken when they do. A bus reset that meets a
+write of ``PLL_CFG`` leaves it at its old or its new value. The top's constraints derate the
+port groups' SRAMs by 10% in the flat timing and the hand-off, as for the other memories. The
+top is laid out again from RTL, and the port group is unchanged.
 
-An integrator must take these views of release 1.3 again:
+An integrator must take these views of release 1.3.1 again:
 
-* the top's GDS, with the new cells and their wires
-* the top's final netlist
-* the top's SPEF and the joined SPEF of the plane at each corner, because the new wires and
-  the rerouted nets change the top's parasitics
-* the Liberty views of ``louvar_sch`` at each corner, whose area and arcs change
+* the top's GDS, final netlist and SPEF, and the joined SPEF of the plane at each corner
+* the Liberty views of ``louvar_sch`` at each corner
+* the top's stand-alone SDC of each mode, which bounds the fall of ``rst_n`` to the AXI ready
+  and valid outputs and derates the SRAMs by 10%
 * the manifest
 
-These stay as in release 1.2.1, as the release run found them (run record "Release 1.3"):
+These stay as in release 1.3, as the release run found them (run record "Release 1.3.1"):
 
-* every view of ``louvar_pg``: its GDS compares equal shape for shape, and its LEF, netlist,
-  SPEF, Liberty and SDC are the same files but for the date line of the SPEF and the SDC
-* the top's LEF and black-box stub, byte for byte, since the ECO keeps the ports, the pins,
-  their order and the outline
-* the top's stand-alone SDC of each mode, but for its date line
+* every view of ``louvar_pg``: its LEF, netlist and Liberty files are the same, and its GDS,
+  SPEF and SDC differ only in their date stamps
+* the top's LEF and black-box stub, byte for byte
 * the PLL's views

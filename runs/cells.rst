@@ -97,3 +97,20 @@ plane          118,000   86,942      103,429          114,166      4 x pg + top
 =============  ========  ==========  ===============  ===========  ================
 
 The first-placement total is 12.3% under the plan with ``CELLS`` at the top of its range.
+
+Release 1.3.1 (pg-09 and top-32)
+--------------------------------
+
+The top laid out again from the RTL of release 1.3 with the mends of review rows A1 and A2.
+Counted as above:
+
+=============  ========  ==========  ===============  ===========  ================
+Level          Estimate  Synthesis   First placement  Final        Run
+=============  ========  ==========  ===============  ===========  ================
+louvar_pg      25,000    16,458      17,651           18,939       pg-09
+louvar_sch     18,000    21,222      32,959           37,036       top-32
+plane          118,000   87,054      103,563          112,792      4 x pg + top
+=============  ========  ==========  ===============  ===========  ================
+
+The first-placement total is 12.2% under the plan. The top's final count is 1,374 under
+top-30's, most of it in hold buffers (2,037 against 2,319).

@@ -135,4 +135,6 @@ eco-02,louvar_sch,finish,177.8,0,5.9,0,0,5044,39547,"ECO of release 1.3 on top-3
 release-1.3,louvar_pg,sign-off,175.1,0,11.2,0,0,3297,18936,"SIGNOFF PASS: 28 checks with the lock; pg-09 rebuilt byte for byte from a fresh clone at e940860; 22.51 mW"
 release-1.3,louvar_sch_eco,sign-off,177.8,0,5.9,0,0,5044,39547,"SIGNOFF PASS: 30 checks with the lock, frozen and goals; top-30 rebuilt byte for byte and eco-02 applied; 123 cells added, none moved; 2,319 hold buffers; 198.95 mW"
 top-31,louvar_sch,route,-97.3,-453.4,5.2,0,0,,,"first layout of the release 1.3.1 RTL: the path from rst_n through the AXI live flag's clear to the five AXI ready and valid outputs misses the one-core-period bound on resets by up to 97.7 ps; no overflow at the first route or after repair"
-top-32,louvar_sch,finish,0.0,0,5.9,0,0,,,"the top's final layout of release 1.3.1: top-31 with that path bounded by one clk_axi period; router's figures (met, hold +5.9 ps at FF); sign-off figures in the release-1.3.1 rows"
+top-32,louvar_sch,finish,158.6,0,9.0,0,0,4878,38049,"the top's final layout of release 1.3.1: top-31 with that path bounded by one clk_axi period; sign-off figures of release 1.3.1 (the router gave met setup and +5.9 ps hold at FF)"
+release-1.3.1,louvar_pg,sign-off,175.1,0,11.2,0,0,3297,18936,"SIGNOFF PASS: 28 checks with the lock; pg-09 rebuilt byte for byte from a fresh clone at 14532f4; 22.51 mW"
+release-1.3.1,louvar_sch,sign-off,158.6,0,9.0,0,0,4878,38049,"SIGNOFF PASS: 29 checks with the lock; top-32 rebuilt from a fresh clone at 14532f4; crossings 13 of 13 with entries that name their destinations; 2,037 hold buffers; IR VDD 1.49% VSS 2.36%; 198.51 mW"
