@@ -348,12 +348,12 @@ low. The link layer is expected to give its free buffers as credits again after
 ``eg_ready`` rises.
 
 A cell is started only while the counter is not zero, and it takes one credit
-when it is started, two cycles before its word 0 is on ``eg_data``. It goes out
-as 16 words on consecutive cycles with ``eg_valid`` high, ``eg_sop`` on word 0
-and ``eg_eop`` on word 15. The next cell may start in the cycle after word 15.
-Whether a pulse on ``eg_credit`` in the same cycle as a start can be used by
-that start is left free. The testbench checks only that the cells started do
-not outnumber the credits given.
+when it is started. Pulses on ``eg_credit`` from the third cycle before its
+word 0 is on ``eg_data`` count after that take. The cell goes out as 16 words
+on consecutive cycles with ``eg_valid`` high, ``eg_sop`` on word 0 and
+``eg_eop`` on word 15. The next cell may start in the cycle after word 15. The
+testbench checks only that the cells started do not outnumber the credits
+given.
 
 Order, latency and throughput
 =============================
