@@ -313,7 +313,10 @@ slave in any state, and the divider's reset chain can stop ``clk_axi`` again bef
 clocked reset has reached the slave. The flag ``axi_live`` marks the AXI domain as live once
 it has taken a clocked reset since ``rst_n``. Only ``rst_n`` clears it asynchronously, and
 ``rst_axi_n`` and ``pll_ready`` reach it through the clocked AXI reset, so they change it
-only on ``clk_axi`` edges. While it is low, the slave's ready and valid outputs are low and it
+only on ``clk_axi`` edges. It falls at the first ``clk_axi`` edge after the AXI reset has
+passed the synchronizer, one edge before the slave's own reset, so a relock write whose
+response is taken at that edge cannot load the relock toggle at the next (review row A4).
+While it is low, the slave's ready and valid outputs are low and it
 takes no handshake and executes no write (review row A1). The core synchronizer takes the
 soft reset only while it is high (review row C5), and it enables the loads of ``PLL_CFG`` and
 the relock toggle, which ``rst_n`` alone clears (review row A2).

@@ -87,6 +87,11 @@ module ctrl_resets (
   // the clocked AXI reset, so they change axi_live only on clk_axi edges. It
   // enables the AXI slave's outputs and handshakes and the writes of PLL_CFG and
   // the relock toggle, which rst_n alone resets.
+  //
+  // axi_live falls at the first clk_axi edge after the reset reaches the stages,
+  // one edge before the slave's own reset. A response taken at that first edge
+  // can complete a relock write, and the relock toggle, loaded one edge later,
+  // must then already be blocked.
   always_ff @(posedge clk_axi or negedge rst_n) begin
     if (!rst_n) begin
       axi_reset_taken <= 1'b0;
@@ -95,7 +100,7 @@ module ctrl_resets (
     end
   end
 
-  assign axi_live = test_mode ? rst_n : axi_reset_taken & ~axi_stage[1];
+  assign axi_live = test_mode ? rst_n : axi_reset_taken & ~axi_stage[0] & ~axi_stage[1];
 
   // Divider, never on the soft reset or rst_axi_n
   reset_sync u_sync_div (
