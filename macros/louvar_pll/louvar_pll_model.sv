@@ -3,7 +3,8 @@
 // Behavioural PLL: LOCK_NS after leaving reset it raises lock and runs clk_out at
 // 100 MHz * fbdiv / refdiv, with the period rounded to whole picoseconds. A
 // setting with refdiv = 0 or a VCO outside 400 to 1,200 MHz never locks. A
-// locked PLL whose controls change outside reset moves to the new frequency at once.
+// locked PLL whose controls change outside reset finishes its current output
+// cycle and runs at the new frequency from the next.
 module louvar_pll (
   input  wire       ref_clk,
   input  wire       reset,
@@ -19,6 +20,7 @@ module louvar_pll (
 
   int unsigned attempt = 0;
   int unsigned period_ps = 0;
+  int unsigned cycle_ps = 0;
   int unsigned high_ps = 0;
   logic phase = 1'b0;
   logic [13:0] held_controls;
@@ -69,14 +71,18 @@ module louvar_pll (
   end
 
   // Output clock, low at once when lock falls
+  // Both phases of a cycle come from one period value. A period that changes
+  // during the high phase would otherwise make the low time negative, and the
+  // unsigned difference stalls the clock for about 2^32 ps.
   initial begin
     forever begin
       wait (lock === 1'b1);
-      high_ps = period_ps / 2;
+      cycle_ps = period_ps;
+      high_ps = cycle_ps / 2;
       phase = 1'b1;
       #(high_ps * 1ps);
       phase = 1'b0;
-      #((period_ps - high_ps) * 1ps);
+      #((cycle_ps - high_ps) * 1ps);
     end
   end
 
