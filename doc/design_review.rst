@@ -13,7 +13,8 @@ of the hand-off set of release 1.1, and C1 to C5 come from the review of the clo
 hold recovery of release 1.2. E1 to E5 come from the review of the release 1.3 plan, which
 makes ``DROP_SUMMARY`` and revision 2 of ``ID`` as a functional ECO of release 1.2.1's routed
 top. A1 to A3 are faults of release 1.3's top, which release 1.3.1 mends in a new layout of the
-top. T1 to T5 name the run that applies each reset alone in
+top. A4 is a fault of release 1.3.1's top and A5 one of the PLL's simulation model, both
+mended in release 1.3.2. T1 to T5 name the run that applies each reset alone in
 mid-traffic, with an access in the first cycle after it ends. The fixes are in the plan and the interface specification, and any
 later change to the architecture is reviewed the same way.
 
@@ -406,6 +407,29 @@ Bench runs are named by their plusargs, such as ``test=errors``.
        hand-off.
      - the flat check, which reports each SRAM's derate and fails without it
        (``check-flat-derate-fault``)
+   * - A4
+     - A relock write's B (or the R of a read accepted before it) is held with
+       the ready low when ``rst_axi_n`` falls, and the master raises the ready
+       before the next ``axi_clk`` edge, which AXI allows during its reset.
+       ``axi_live`` stayed high until the second ``clk_axi`` edge, so the slave
+       took the handshake at the first, the relock toggle loaded at the second,
+       and the plane relocked and lost its cells.
+     - serious
+     - ``axi_live`` also needs the AXI reset's first stage low, so it falls at
+       the first ``clk_axi`` edge after the reset passes the synchronizer, one
+       edge before the slave's own reset.
+     - ``test=axireset`` (B or R held, the fall at six phases of ``axi_clk``,
+       then one relock that must happen)
+   * - A5
+     - The PLL runs at 400 MHz and a relock or ``rst_n`` moves it to 850 or
+       1,200 MHz while its output is high. The simulation model took the low
+       time as the new period less the old high time, which wrapped, and
+       ``link_clk`` stopped for about 4.3 ms.
+     - serious
+     - The model takes both phases of an output cycle from one period value.
+     - ``test=relock`` (relocks from 400 MHz to 850 and 1,200 MHz, with the
+       change on an edge and inside the high phase) and ``test=rstn``
+       (``rst_n`` in the high phase at 400 MHz)
    * - T1
      - ``rst_n`` falls with cells in every queue and rises again.
      - reset

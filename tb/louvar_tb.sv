@@ -29,6 +29,10 @@ module louvar_tb;
   localparam logic [31:0] PLL_DEFAULT = 32'h0001_1102;
   localparam logic [31:0] PLL_800 = 32'h0002_1002;
   localparam logic [31:0] PLL_NO_LOCK = 32'h0001_1e02;
+  localparam logic [31:0] PLL_400 = 32'h0001_0401;
+  localparam logic [31:0] PLL_400_REFDIV2 = 32'h0001_0802;
+  localparam logic [31:0] PLL_1200 = 32'h0001_0c01;
+  localparam logic [31:0] PLL_1200_REFDIV2 = 32'h0001_1802;
   localparam logic [31:0] LOCK = 32'h0100_0000;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -108,6 +112,11 @@ module louvar_tb;
   realtime watchdog_ns = 300_000.0;
   int fed[PORTS];
   bit feeding = 0;
+
+  // A test can delay one edge of ref_clk. Once locked, the PLL model runs
+  // free of the reference's phase, so this moves the sequencer's edges
+  // within a link_clk cycle.
+  real ref_delay_ns = 0.0;
 
   louvar_sch dut (
     .in_valid(in_valid),
@@ -198,6 +207,7 @@ module louvar_tb;
 
   // Clocks
   initial begin
+    real half_ns;
     // The reference is 100 MHz. A port group's run passes the period of its
     // own clock, which the PLL makes, and keeps the nominal reference, since
     // the sequencer's waits hold only at that frequency.
@@ -205,7 +215,9 @@ module louvar_tb;
       period_ns = 10.0;
     end
     forever begin
-      #(period_ns / 2.0);
+      half_ns = period_ns / 2.0 + ref_delay_ns;
+      ref_delay_ns = 0.0;
+      #(half_ns);
       ref_clk = ~ref_clk;
     end
   end
@@ -795,6 +807,39 @@ module louvar_tb;
     check_drops($sformatf("%s, with a lone word on port %0d and word 0 on port %0d before in_ready rose",
                           what, offer_word_port, offer_cell_port));
     feeder_on = feeder_was_on;
+  endtask
+
+  // A relock, with link_clk back at the new period in time. The PLL's reset
+  // ends at most 300 ns after the relock write's response is taken: the
+  // sequence takes 27 reference cycles besides the lock time, and the request
+  // crosses in three at most. link_clk must run again within 1 us of that.
+  localparam real RELOCK_NS = 1300.0;
+
+  task automatic relock_to(logic [31:0] setting, real new_ns, real delay_ns, string what);
+    logic [1:0] resp;
+    realtime start;
+    longint edges;
+    int stops;
+    reg_write(PLL_CFG, setting);
+    stops = link_stops;
+    reset_allowed = 1;
+    ref_delay_ns = delay_ns;
+    axi.write(PLL_CMD, 32'h1, resp);
+    start = $realtime;
+    edges = -1;
+    while ($realtime - start < RELOCK_NS && !(edges >= 0 && link_edges > edges)) begin
+      #1.0;
+      if (edges < 0 && link_stops > stops) begin
+        edges = link_edges;
+      end
+    end
+    scoreboard.check(resp === OKAY && edges >= 0 && link_edges > edges && link_stops == stops + 1 && near(link_period, new_ns),
+                     $sformatf("%s: link_clk at %.3f ns, expected %.3f ns within %.0f ns of the relock write's response (%0d stops, %.0f ns since the last edge)",
+                               what, link_period, new_ns, RELOCK_NS, link_stops - stops, $realtime - link_last));
+    wait_ready(20_000, what);
+    reg_expect(PLL_STATUS, setting | LOCK, $sformatf("PLL_STATUS %s", what));
+    cycles(200);
+    reset_allowed = 0;
   endtask
 
   // Power-up: the PLL locks at the default setting while rst_n is low
@@ -1409,6 +1454,9 @@ module louvar_tb;
     logic [1:0] resp;
     int stops;
     int busy_cycles;
+    bit write_held;
+    real offset;
+    string held;
     feeder_on = 1;
     reg_write(VOQ_LIMIT, 32'd40);
     reg_write(EG_LIMIT, 32'd12);
@@ -1467,6 +1515,48 @@ module louvar_tb;
                      $sformatf("read in the first cycle after the second rst_axi_n returns DROP_SUMMARY %08h, kept from %08h", data, summary));
     check_drops("DROP counters kept through the second rst_axi_n");
     scoreboard.check(link_stops == stops && ingress.ready_falls == 0, "no relock and no core reset from the second rst_axi_n");
+
+    // rst_axi_n while the relock write's response, or a read's response that
+    // the relock waits for, is held. The master raises its ready after the
+    // fall and before the next axi_clk edge, at six phases of that clock.
+    for (int k = 0; k < 12; k++) begin
+      write_held = k < 6;
+      offset = 0.1 + 0.44 * (k % 6);
+      if (write_held) begin
+        axi.write_unanswered(PLL_CMD, 32'h1);
+      end
+      else begin
+        axi.read_unanswered(ID);
+        axi.write(PLL_CMD, 32'h1, resp);
+        scoreboard.check(resp === OKAY, "relock write answered OKAY while a read's response is held");
+      end
+      cycles(20);
+      @(posedge axi_clk);
+      #(offset);
+      rst_axi_n = 0;
+      #0.02;
+      axi.take_now(write_held);
+      repeat (4) @(negedge axi_clk);
+      rst_axi_n = 1;
+      axi.let_go();
+      cycles(300);
+      held = write_held ? "the relock write's response" : "a read's response";
+      scoreboard.check(link_stops == stops && ingress.ready_falls == 0,
+                       $sformatf("no relock after rst_axi_n fell %.2f ns after an axi_clk edge with %s held", offset, held));
+      reg_expect(PLL_STATUS, PLL_DEFAULT | LOCK,
+                 $sformatf("PLL_STATUS unchanged after rst_axi_n fell %.2f ns after an axi_clk edge with %s held", offset, held));
+    end
+
+    // A relock write afterwards relocks exactly once
+    reset_allowed = 1;
+    axi.write(PLL_CMD, 32'h1, resp);
+    wait_down(1000, "relock after the held responses");
+    wait_ready(20_000, "relock after the held responses");
+    cycles(300);
+    scoreboard.check(link_stops == stops + 1 && near(link_period, 1.25),
+                     $sformatf("one relock after the held responses (%0d), link_clk at %.3f ns", link_stops - stops, link_period));
+    reg_expect(PLL_STATUS, PLL_800 | LOCK, "PLL_STATUS after the relock that follows the held responses");
+    reset_allowed = 0;
   endtask
 
   // rst_n under full load, then a relock to a setting that cannot lock
@@ -1475,6 +1565,7 @@ module louvar_tb;
     logic [1:0] resp;
     int stops;
     longint edges;
+    real offset;
     feeder_on = 1;
     reg_write(PLL_CFG, PLL_800);
     reg_write(SCHED, 32'h5);
@@ -1555,6 +1646,27 @@ module louvar_tb;
     cycles(100);
     reset_allowed = 0;
     check_drops("after the third rst_n");
+
+    // rst_n in the high phase of link_clk while the PLL runs at 400 MHz
+    for (int k = 0; k < 2; k++) begin
+      offset = k == 0 ? 0.2 : 1.0;
+      relock_to(PLL_400, 2.5, 0.0, "relock to 400 MHz before rst_n");
+      reset_allowed = 1;
+      stops = link_stops;
+      @(posedge link_clk);
+      #(offset);
+      rst_n = 0;
+      #20.0;
+      scoreboard.check(link_stops == stops && $realtime - link_last < 2.0 && near(link_period, CORE_NS),
+                       $sformatf("rst_n %.1f ns after a rising edge of link_clk at 400 MHz: link_clk at %.3f ns without a stop, last edge %.1f ns ago",
+                                 offset, link_period, $realtime - link_last));
+      #300.0;
+      rst_n = 1;
+      wait_ready(20_000, "after rst_n at 400 MHz");
+      reg_expect(PLL_STATUS, PLL_DEFAULT | LOCK, "PLL_STATUS at the default after rst_n at 400 MHz");
+      cycles(200);
+      reset_allowed = 0;
+    end
   endtask
 
   // A relock with the write response and a read response held back
@@ -1652,6 +1764,20 @@ module louvar_tb;
     cycles(100);
     reset_allowed = 0;
     check_drops("after the third relock");
+
+    // Relocks that more than double the frequency. At 400 MHz the PLL's
+    // edges and the sequencer's share the reference's grid, so the controls
+    // change with a rising edge of link_clk. A delayed reference edge moves
+    // the change into the high phase.
+    relock_to(PLL_400, 2.5, 0.0, "relock to 400 MHz");
+    relock_to(PLL_DEFAULT, CORE_NS, 0.0, "relock from 400 MHz to the default");
+    relock_to(PLL_400_REFDIV2, 2.5, 0.0, "relock to 400 MHz with REFDIV 2");
+    relock_to(PLL_1200, 0.833, 0.0, "relock from 400 MHz to 1200 MHz");
+    relock_to(PLL_400, 2.5, 0.0, "relock from 1200 MHz to 400 MHz");
+    relock_to(PLL_DEFAULT, CORE_NS, 0.6, "relock from 400 MHz to the default, controls 0.6 ns into the high phase");
+    relock_to(PLL_400_REFDIV2, 2.5, 0.0, "relock to 400 MHz with REFDIV 2 again");
+    relock_to(PLL_1200_REFDIV2, 0.833, 1.1, "relock from 400 MHz to 1200 MHz, controls 1.1 ns into the high phase");
+    relock_to(PLL_DEFAULT, CORE_NS, 0.0, "relock from 1200 MHz to the default");
   endtask
 
 

@@ -231,6 +231,63 @@ module louvar_tb_axi (
     r_busy = 0;
   endtask
 
+  // Responses left waiting
+  // The ready stays low after the valid shows, until take_now raises it at
+  // any time, even between edges and while the bus reset is asserted, which
+  // AXI allows for BREADY and RREADY. It stays high until let_go.
+  task automatic write_unanswered(input logic [11:0] addr, input logic [31:0] data);
+    int cycles;
+    fork
+      aw(addr);
+      w(data);
+    join
+    b_busy = 1;
+    bready = 0;
+    cycles = 0;
+    @(negedge clk);
+    settle();
+    while (!bvalid) begin
+      if (++cycles > TIMEOUT) begin
+        fail($sformatf("bvalid never came for the write to %03h", addr));
+        break;
+      end
+      @(negedge clk);
+      settle();
+    end
+  endtask
+
+  task automatic read_unanswered(input logic [11:0] addr);
+    int cycles;
+    ar(addr);
+    r_busy = 1;
+    rready = 0;
+    cycles = 0;
+    @(negedge clk);
+    settle();
+    while (!rvalid) begin
+      if (++cycles > TIMEOUT) begin
+        fail($sformatf("rvalid never came for the read of %03h", addr));
+        break;
+      end
+      @(negedge clk);
+      settle();
+    end
+  endtask
+
+  task automatic take_now(input bit write_response);
+    if (write_response) begin
+      bready = 1;
+    end
+    else begin
+      rready = 1;
+    end
+  endtask
+
+  task automatic let_go();
+    b_busy = 0;
+    r_busy = 0;
+  endtask
+
   // Whole transfers run in one process per direction, so that callers stay
   // small: Verilator inlines a task at every call.
   bit write_request = 0;
