@@ -40,6 +40,7 @@ $divider_clock connect [sta::sta_to_db_net $root_net]
 # register_file_lift levels higher, above its branch buffers, so that the file is clocked about
 # that many buffer delays ahead of the registers that write it.
 set moved 0
+set lifted {}
 foreach file [instances_of $register_file_master] {
     set leaves {}
     foreach pin_name {wclk rclk} {
@@ -57,15 +58,25 @@ foreach file [instances_of $register_file_master] {
         }
         set leaf_input [$leaf_cell findITerm A]
         set net [$leaf_input getNet]
+        set nets [list $net]
         for {set level 0} {$level < $register_file_lift} {incr level} {
             set branch [[$net getFirstOutput] getInst]
             if {![string match BUF* [[$branch getMaster] getName]]} {
                 error "cts: [$leaf_cell getName] hangs below [$branch getName], which is no clock buffer"
             }
             set net [[$branch findITerm A] getNet]
+            lappend nets $net
         }
         $leaf_input disconnect
         $leaf_input connect $net
+        set clock_pins {}
+        foreach iterm [[$leaf getNet] getITerms] {
+            if {[$iterm getInst] eq $file} {
+                lappend clock_pins [get_pins -of_objects [sta::db_inst_to_sta $file] \
+                    -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+            }
+        }
+        lappend lifted [list $leaf_input $nets $clock_pins]
         incr moved
     }
 }
@@ -93,6 +104,51 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 flow_hook after_sdc
 estimate_parasitics -placement
+
+# Register file lead
+# Two levels up, a file can stand so far ahead of the top's latest register that the pair breaks
+# the plane's skew limit. A file more than register_file_skew ahead of it on placement estimates
+# is hung one level lower again, until it is within that or back on its own branch.
+proc latest_top_register {} {
+    set latest 0.0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match u_pg?/* $name] || [string match *clk_axi_div* $name]} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::register_file_master} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+proc earliest_pin {pins} {
+    set earliest {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$earliest eq {} || $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return $earliest
+}
+
+set lowered 0
+foreach record $lifted {
+    lassign $record leaf_input nets clock_pins
+    set level [expr {[llength $nets] - 1}]
+    while {$level > 0 && [latest_top_register] - [earliest_pin $clock_pins] > $register_file_skew} {
+        incr level -1
+        $leaf_input disconnect
+        $leaf_input connect [lindex $nets $level]
+        estimate_parasitics -placement
+        incr lowered
+    }
+    puts [format "cts: %s hung %d levels up, %.1f ps ahead of the latest top register" \
+        [get_full_name [lindex $clock_pins 0]] $level [expr {[latest_top_register] - [earliest_pin $clock_pins]}]]
+}
+puts "cts: $lowered register file leaf levels given back for the skew limit"
 
 # clk_axi delay
 # From the root, clk_axi would reach its registers well before clk_core reaches its own, and every

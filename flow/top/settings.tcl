@@ -75,6 +75,10 @@ set clock_gate_span 40.0
 set clock_gate_min_sinks 4
 # Levels of the tree by which each register file's leaf is hung higher than the tree builder put it
 set register_file_lift 2
+# How far a lifted file may stand ahead of the top's latest register on placement estimates. The
+# flat skew limit is 100 ps, and extraction moved this span by up to 7 ps either way (79.2 ps here
+# and 83.3 ps flat in top-32, 111.3 and 104.5 ps in top-33).
+set register_file_skew 85
 
 # Routing
 set route_top_layer M7
