@@ -138,3 +138,9 @@ top-31,louvar_sch,route,-97.3,-453.4,5.2,0,0,,,"first layout of the release 1.3.
 top-32,louvar_sch,finish,158.6,0,9.0,0,0,4878,38049,"the top's final layout of release 1.3.1: top-31 with that path bounded by one clk_axi period; sign-off figures of release 1.3.1 (the router gave met setup and +5.9 ps hold at FF)"
 release-1.3.1,louvar_pg,sign-off,175.1,0,11.2,0,0,3297,18936,"SIGNOFF PASS: 28 checks with the lock; pg-09 rebuilt byte for byte from a fresh clone at 14532f4; 22.51 mW"
 release-1.3.1,louvar_sch,sign-off,158.6,0,9.0,0,0,4878,38049,"SIGNOFF PASS: 29 checks with the lock; top-32 rebuilt from a fresh clone at 14532f4; crossings 13 of 13 with entries that name their destinations; 2,037 hold buffers; IR VDD 1.49% VSS 2.36%; 198.51 mW"
+top-33,louvar_sch,route,36.7,0,-1.6,0,0,,,"the top of release 1.3.2, laid out from RTL with the live flag's new term (review row A4); router's figures after the routed repair, before the hold stage; no overflow at the first route or after repair"
+top-33,louvar_sch,finish,174.0,0,2.9,0,0,4824,36973,"sign-off passed both levels in a release run from a fresh clone at de296ff, but the own clock check failed: skew 104.5 ps over 100, from a register file lifted two levels to the latest scheduler register; 1,542 hold buffers"
+top-34,louvar_sch,route,23.0,0,-2.2,0,0,,,"top-33's placement with lifted register files hung lower again where they stood more than 85 ps ahead of the latest top register (16 of 32 leaves); router's figures after the routed repair, before the hold stage; no overflow"
+top-34,louvar_sch,finish,176.2,0,9.2,0,0,5017,38988,"the top's final layout of release 1.3.2; sign-off figures of release 1.3.2; flat skew 84.7 ps; 2,061 hold buffers; margin 0, 1 and 15 edges"
+release-1.3.2,louvar_pg,sign-off,175.1,0,11.2,0,0,3297,18936,"SIGNOFF PASS: 28 checks with the lock; pg-09 rebuilt byte for byte from a fresh clone at 36f9c34; 22.51 mW"
+release-1.3.2,louvar_sch,sign-off,176.2,0,9.2,0,0,5017,38988,"SIGNOFF PASS: 29 checks with the lock; top-34 rebuilt from a fresh clone at 36f9c34; bench with the bus-reset and PLL-step cases, 24 of 24 gate simulations; IR VDD 1.49% VSS 2.36%; 198.82 mW"
