@@ -472,28 +472,27 @@ missing clock, an unclocked register, or an unconstrained endpoint that the proj
 constraints do not leave unconstrained in the flat check as well. ``make handoff-check-fault``
 shows that constraints without ``clk_axi`` fail it.
 
-Release 1.3.1
+Release 1.3.2
 =============
 
-Release 1.3.1 keeps the ports, registers and timing of release 1.3 (``ID`` reads 0x4C53_4302)
-and mends three faults of its top. The AXI ready and valid outputs are low from the time
-``rst_n`` is low until the AXI domain has taken its clocked reset, whatever the power-up state,
-so a request presented before the readies rise is taken when they do. A bus reset that meets a
-write of ``PLL_CFG`` leaves it at its old or its new value. The top's constraints derate the
-port groups' SRAMs by 10% in the flat timing and the hand-off, as for the other memories. The
-top is laid out again from RTL, and the port group is unchanged.
+Release 1.3.2 keeps the ports, registers and timing of release 1.3.1 (``ID`` reads 0x4C53_4302).
+A relock write whose last response is taken at the first ``axi_clk`` edge after ``rst_axi_n``
+falls starts no relock, whether or not the master holds its ready high during its bus reset.
+The PLL's simulation model keeps its clock running when a relock or ``rst_n`` changes its
+setting, at any phase of its output. The top is laid out again from RTL, and the port group is
+unchanged.
 
-An integrator must take these views of release 1.3.1 again:
+An integrator must take these views of release 1.3.2 again:
 
+* the PLL's simulation model
 * the top's GDS, final netlist and SPEF, and the joined SPEF of the plane at each corner
 * the Liberty views of ``louvar_sch`` at each corner
-* the top's stand-alone SDC of each mode, which bounds the fall of ``rst_n`` to the AXI ready
-  and valid outputs and derates the SRAMs by 10%
+* the top's stand-alone SDC of each mode, whose port budgets name another reference register
 * the manifest
 
-These stay as in release 1.3, as the release run found them (run record "Release 1.3.1"):
+These stay as in release 1.3.1, as the release run found them (run record "Release 1.3.2"):
 
 * every view of ``louvar_pg``: its LEF, netlist and Liberty files are the same, and its GDS,
   SPEF and SDC differ only in their date stamps
 * the top's LEF and black-box stub, byte for byte
-* the PLL's views
+* the PLL's stub, LEF and Liberty views, byte for byte

@@ -114,3 +114,20 @@ plane          118,000   87,054      103,563          112,792      4 x pg + top
 
 The first-placement total is 12.2% under the plan. The top's final count is 1,374 under
 top-30's, most of it in hold buffers (2,037 against 2,319).
+
+Release 1.3.2 (pg-09 and top-34)
+--------------------------------
+
+The top laid out again from the RTL with the mend of review row A4, and the clock tree stage's
+limit on lifted register files (run record "top-33 and top-34"). Counted as above:
+
+=============  ========  ==========  ===============  ===========  ================
+Level          Estimate  Synthesis   First placement  Final        Run
+=============  ========  ==========  ===============  ===========  ================
+louvar_pg      25,000    16,458      17,651           18,939       pg-09
+louvar_sch     18,000    21,132      32,517           37,975       top-34
+plane          118,000   86,964      103,121          113,731      4 x pg + top
+=============  ========  ==========  ===============  ===========  ================
+
+The first-placement total is 12.6% under the plan. The top's final count is 939 over top-32's.
+Hold buffers account for 24 of them (2,061 against 2,037), and the rest was not traced.
