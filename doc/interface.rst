@@ -167,7 +167,8 @@ Ports
      - 1
      - west
      - none
-     - asynchronous, low resets the whole plane
+     - asynchronous, low for at least four ``ref_clk`` cycles (40 ns) resets the
+       whole plane
    * - ``rst_axi_n``
      - in
      - 1
