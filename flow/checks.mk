@@ -5,7 +5,7 @@
         check-reset-x check-reset-x-fault check-scan check-scan-fault check-vdda check-vdda-fault \
         check-keepout-final check-keepout-final-fault check-clock-gates-final check-clock-gates-final-fault \
         check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault \
-        check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault
+        check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault check-short-edges check-short-edges-fault
 
 # Final layout of the top, which the checks and the hand-off read, and its sign-off run
 FINAL_TOP := $(TOP)
@@ -29,7 +29,7 @@ own-checks:
 	    check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault \
 	    check-scan check-scan-fault check-vdda check-vdda-fault check-keepout-final check-keepout-final-fault \
 	    check-clock-gates-final check-clock-gates-final-fault check-power-sources check-power-sources-fault \
-	    check-reset-x-netlist check-reset-x-netlist-fault; do \
+	    check-reset-x-netlist check-reset-x-netlist-fault check-short-edges check-short-edges-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -408,3 +408,38 @@ check-power-sources-fault: $(TOP)/2_pdn.odb
 	  grep "^FAIL" $(CHECKS_DIR)/power_sources_fault.log || exit 1; \
 	done
 	echo "CHECK POWER SOURCES FAULT PASS: a moved feed point fails against $(POWER_SOURCE_CONFIGS)"
+
+# Gaps at short edges
+# The design rule manual sets the spacing of LISD, LIG and M1 to M3 by the lengths of the facing
+# edges (rules S.2 to S.5: 25 nm tip to side, 27 or 31 nm tip to tip). The sign-off deck drops
+# each such gap whose marker touches an edge of 36 nm or more, which the long side facing a tip,
+# or the sides beside it, always are, and it reads sampled windows of a large die. This check
+# measures those rules on the whole die of both levels.
+SHORT_EDGES := $(CHECKS_DIR)/short_edges
+
+check-short-edges: $(PG)/7_final.odb $(FINAL_TOP)/7_final.odb
+	mkdir -p $(SHORT_EDGES)
+	status=0; \
+	for level in louvar_pg:$(PG) $(TOP_NAME):$(FINAL_TOP); do \
+	  $(PYTHON) scripts/short_edge_gaps.py --gds $${level#*:}/7_final.gds --top $${level%%:*} \
+	    > $(SHORT_EDGES)/$${level%%:*}.txt || status=1; \
+	  cat $(SHORT_EDGES)/$${level%%:*}.txt; \
+	done; \
+	exit $$status
+
+# Every rule's gap 1 nm short must fail once each, the same gaps at their values must pass, and a
+# layout without M3 can't be measured.
+check-short-edges-fault:
+	mkdir -p $(SHORT_EDGES)
+	$(PYTHON) tests/cases/short_edge_gaps_cases.py $(SHORT_EDGES)/under.gds --gap under
+	$(PYTHON) tests/cases/short_edge_gaps_cases.py $(SHORT_EDGES)/at.gds --gap at
+	$(PYTHON) tests/cases/short_edge_gaps_cases.py $(SHORT_EDGES)/no_m3.gds --gap at --drop M3
+	$(PYTHON) scripts/short_edge_gaps.py --gds $(SHORT_EDGES)/under.gds > $(SHORT_EDGES)/under.log; \
+	  test $$? -eq 1 || { cat $(SHORT_EDGES)/under.log; echo "short gaps did not fail"; exit 1; }
+	test `grep -c ": 1 gaps under" $(SHORT_EDGES)/under.log` -eq 18 || { cat $(SHORT_EDGES)/under.log; exit 1; }
+	$(PYTHON) scripts/short_edge_gaps.py --gds $(SHORT_EDGES)/at.gds > $(SHORT_EDGES)/at.log \
+	  || { cat $(SHORT_EDGES)/at.log; echo "gaps at their rule's value failed"; exit 1; }
+	test `grep -c ": 0 gaps under" $(SHORT_EDGES)/at.log` -eq 18
+	$(PYTHON) scripts/short_edge_gaps.py --gds $(SHORT_EDGES)/no_m3.gds > $(SHORT_EDGES)/no_m3.log; \
+	  test $$? -eq 2 || { cat $(SHORT_EDGES)/no_m3.log; echo "a layout without M3 did not stop the check"; exit 1; }
+	echo "CHECK SHORT EDGES FAULT PASS: 18 gaps 1 nm short fail, the same gaps at their values pass, a missing layer stops the check"
