@@ -1,11 +1,13 @@
 # Port group finish: fill, extraction, final timing and the routed views
 
 source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/pdn_shapes.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/port_skew.tcl
 source $::env(FLOW_DIR)/pg/settings.tcl
 
 read_stage 6_route
+remove_pad_keepouts M3
 
 filler_placement $fill_cells
 global_connect

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/pdn_shapes.tcl
 source $::env(FLOW_DIR)/pg/settings.tcl
 
 read_stage 1_floorplan
@@ -32,6 +33,8 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -hal
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+grow_short_supply_pads M3 0.038
+enclose_supply_cuts
 
 check_supplies
 write_stage 2_pdn

@@ -1,12 +1,14 @@
 # Finish of the plane top
 
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/pdn_shapes.tcl
 source $::env(FLOW_DIR)/common/clock_gates.tcl
 
 # The ECO stage's name is not one that read_stage knows to follow the tree, so its reports were
 # timed on ideal clocks.
 set ::clock_tree_built 1
 read_stage 6_eco
+remove_pad_keepouts M3
 
 filler_placement $fill_cells
 global_connect

@@ -1,6 +1,7 @@
 # Power grid of the plane top
 
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/common/pdn_shapes.tcl
 
 read_stage 1_floorplan
 
@@ -70,6 +71,7 @@ pdngen
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }
+grow_short_supply_pads M3 0.038
 
 # PLL supply
 # VDDA and VSSA run from their own west pins to the PLL's west pins on the pins' own layer and
@@ -105,6 +107,8 @@ foreach {net_name kind} {VDDA POWER VSSA GROUND} {
     odb::dbBox_create $bpin $layer 0 $y0 [expr {2 * $dbu}] $y1
     $bpin setPlacementStatus FIRM
 }
+
+enclose_supply_cuts
 
 # Bump feed points
 # Bumps stand on a 36 um grid, VDD and VSS alternating like a chessboard, each with a 16 um pad.
