@@ -171,6 +171,8 @@ ci:
 	$(MAKE) check-clock-gates-fault-top
 	$(MAKE) finish-top
 	$(MAKE) check-clock-gates-copy-fault-top
+	$(MAKE) check-short-edges-fault
+	$(MAKE) check-short-edges
 	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only equiv --out $(CI_OUT)/equiv_louvar_sch
 
 # A release records its figures with SIGNOFF_FLAGS=--record.
