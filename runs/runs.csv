@@ -144,3 +144,5 @@ top-34,louvar_sch,route,23.0,0,-2.2,0,0,,,"top-33's placement with lifted regist
 top-34,louvar_sch,finish,176.2,0,9.2,0,0,5017,38988,"the top's final layout of release 1.3.2; sign-off figures of release 1.3.2; flat skew 84.7 ps; 2,061 hold buffers; margin 0, 1 and 15 edges"
 release-1.3.2,louvar_pg,sign-off,175.1,0,11.2,0,0,3297,18936,"SIGNOFF PASS: 28 checks with the lock; pg-09 rebuilt byte for byte from a fresh clone at 36f9c34; 22.51 mW"
 release-1.3.2,louvar_sch,sign-off,176.2,0,9.2,0,0,5017,38988,"SIGNOFF PASS: 29 checks with the lock; top-34 rebuilt from a fresh clone at 36f9c34; bench with the bus-reset and PLL-step cases, 24 of 24 gate simulations; IR VDD 1.49% VSS 2.36%; 198.82 mW"
+pg-10,louvar_pg,finish,169.6,0,11.4,0,0,8914,18935,"pg-09's placement and clock tree with the supply pads on M3 drawn 38 nm tall and kept 25 nm from tips while routing; sign-off figures of a run on the project's build at 385f6d1 (SIGNOFF PASS, 29 checks); port-register skew 23.9 ps; no gap at a short edge"
+top-35,louvar_sch,finish,44.9,0,5.2,0,0,,,"top-34's flow on pg-10 with the supply pads on M3 drawn 38 nm tall and kept 25 nm from tips while routing, and the V5 cut at (573.708, 154.257) um enclosed by M5 and M6; router's figures at finish (SS setup, on a recovery path; FF hold); no overflow; no gap at a short edge"
