@@ -496,3 +496,20 @@ These stay as in release 1.3.1, as the release run found them (run record "Relea
   SPEF and SDC differ only in their date stamps
 * the top's LEF and black-box stub, byte for byte
 * the PLL's stub, LEF and Liberty views, byte for byte
+
+Release 1.3.3
+=============
+
+Release 1.3.3 keeps the ports, registers, constraints and ``ID`` (0x4C53_4302) of release
+1.3.2. Both levels are laid out again: the supply grid's M3 pads at the stacks from the M2
+rails to the M5 straps are 38 nm tall, so that the wires beside them meet the design rule
+manual's spacing at short edges, and one VDD strap end of the top encloses its V5 cut. The port
+group keeps its placement and clock tree; the top was synthesized and placed anew (run record
+"Release 1.3.3").
+
+An integrator must take every view of both levels of release 1.3.3 again: GDS, LEF, netlists,
+SPEF and the joined SPEF at each corner, Liberty views and stand-alone SDC, and the manifest.
+They were not compared file by file with release 1.3.2's. The PLL's views are those of release
+1.3.2. The figures that the sections above give for release 1.2.1 were not measured again; the
+top's static drop in release 1.3.3 is 1.51% on ``VDD``, 2.36% on ``VSS`` and 1.40% on ``VDDA``,
+and the plane's power at TT on the workload 198.61 mW.

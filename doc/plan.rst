@@ -686,6 +686,16 @@ register file join its M4 bars to the M6 straps. While the grid is built,
 routing blockages keep it off the PLL, its halo and the path of the PLL's
 supply to the west edge.
 
+The stacks from the M2 rails to the M5 straps leave an M3 pad at each crossing,
+34 nm tall as VIA34 draws it. The grid stage draws each such pad 38 nm tall, so
+that every edge of it is over 36 nm and an M3 wire may run 18 nm beside it (rule
+M3.S.1 of the design rule manual, where a 34 nm edge needs 25 nm by M3.S.2), and
+routing obstructions 7 nm deep along its top and bottom edges keep the tips of
+M3 wires 25 nm from it until the finish stage removes them. Where the grid
+generator trims a strap back to its last via, the stage draws the metal 11 nm
+past the cut (20 nm for V8), as the enclosure rules of V3 to V8 ask, and fails
+if a supply cut still lacks its enclosure.
+
 The grid is fed at points that model the package bumps: a 36 um bump grid over
 the block, ``VDD`` and ``VSS`` alternating like a chessboard, each bump with a
 16 um pad, and each M9 strap of the bump's net under the pad fed at three points

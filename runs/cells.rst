@@ -131,3 +131,21 @@ plane          118,000   86,964      103,121          113,731      4 x pg + top
 
 The first-placement total is 12.6% under the plan. The top's final count is 939 over top-32's.
 Hold buffers account for 24 of them (2,061 against 2,037), and the rest was not traced.
+
+Release 1.3.3 (pg-10 and top-35)
+--------------------------------
+
+Both levels laid out again with the taller supply pads on M3 (run record "Release 1.3.3"). The
+port group keeps pg-09's placement; the top was synthesized and placed anew. Counted as above:
+
+=============  ========  ==========  ===============  ===========  ================
+Level          Estimate  Synthesis   First placement  Final        Run
+=============  ========  ==========  ===============  ===========  ================
+louvar_pg      25,000    16,458      17,651           18,938       pg-10
+louvar_sch     18,000    21,280      32,841           38,779       top-35
+plane          118,000   87,112      103,445          114,531      4 x pg + top
+=============  ========  ==========  ===============  ===========  ================
+
+The first-placement total is 12.3% under the plan. The top's final count is 804 over top-34's,
+although it holds 2,031 more hold buffers (4,092 against 2,061); the fall of the other cells was not
+traced.

@@ -146,3 +146,5 @@ release-1.3.2,louvar_pg,sign-off,175.1,0,11.2,0,0,3297,18936,"SIGNOFF PASS: 28 c
 release-1.3.2,louvar_sch,sign-off,176.2,0,9.2,0,0,5017,38988,"SIGNOFF PASS: 29 checks with the lock; top-34 rebuilt from a fresh clone at 36f9c34; bench with the bus-reset and PLL-step cases, 24 of 24 gate simulations; IR VDD 1.49% VSS 2.36%; 198.82 mW"
 pg-10,louvar_pg,finish,169.6,0,11.4,0,0,8914,18935,"pg-09's placement and clock tree with the supply pads on M3 drawn 38 nm tall and kept 25 nm from tips while routing; sign-off figures of a run on the project's build at 385f6d1 (SIGNOFF PASS, 29 checks); port-register skew 23.9 ps; no gap at a short edge"
 top-35,louvar_sch,finish,44.9,0,5.2,0,0,,,"top-34's flow on pg-10 with the supply pads on M3 drawn 38 nm tall and kept 25 nm from tips while routing, and the V5 cut at (573.708, 154.257) um enclosed by M5 and M6; router's figures at finish (SS setup, on a recovery path; FF hold); no overflow; no gap at a short edge"
+release-1.3.3,louvar_pg,sign-off,169.6,0,11.4,0,0,3296,18935,"SIGNOFF PASS: 28 checks with the lock; pg-10 rebuilt from a fresh clone at 9722e51, equal to the project's build; 22.51 mW; no gap at a short edge"
+release-1.3.3,louvar_sch,sign-off,119.6,0,9.1,0,0,5020,39793,"SIGNOFF PASS: 29 checks with the lock; top-35 built from a fresh clone at 9722e51; DRC also passes with --seed 1; IR VDD 1.51% VSS 2.36%; 198.61 mW; 4,092 hold buffers; no gap at a short edge"

@@ -5,37 +5,37 @@ louvar_pg,bench_plane_gbps,435.37
 louvar_pg,bench_uniform_gbps,410.43
 louvar_pg,bench_window_end_ns,3391.8
 louvar_pg,bench_window_start_ns,1886.5
-louvar_pg,cell_area_um2,3296.54
+louvar_pg,cell_area_um2,3295.6
 louvar_pg,core_area_um2,16325.3
 louvar_pg,die_area_um2,16891.2
 louvar_pg,excepted_endpoints,0
 louvar_pg,exceptions,1
-louvar_pg,hold_slack_ns,0.011198
+louvar_pg,hold_slack_ns,0.011406
 louvar_pg,period_ns,1.176
-louvar_pg,power_mw,22.5108
-louvar_pg,setup_slack_ns,0.17514
+louvar_pg,power_mw,22.5109
+louvar_pg,setup_slack_ns,0.169605
 louvar_pg,synth_cells,16458
 louvar_pg,timed_endpoints,28738
-louvar_pg,wire_length_um,119578
+louvar_pg,wire_length_um,119566
 louvar_sch,bench_cycles,2311
 louvar_sch,bench_latency_cycles,34
 louvar_sch,bench_plane_gbps,435.37
 louvar_sch,bench_uniform_gbps,410.43
 louvar_sch,bench_window_end_ns,3391.8
 louvar_sch,bench_window_start_ns,1886.5
-louvar_sch,cell_area_um2,5016.82
+louvar_sch,cell_area_um2,5019.72
 louvar_sch,core_area_um2,128877
 louvar_sch,die_area_um2,132480
 louvar_sch,excepted_endpoints,3107
 louvar_sch,exceptions,24
-louvar_sch,hold_slack_ns,0.009164
+louvar_sch,hold_slack_ns,0.009075
 louvar_sch,max_delays_ns,16.528
 louvar_sch,period_ns,10
-louvar_sch,power_mw,198.819
-louvar_sch,setup_slack_ns,0.176216
-louvar_sch,synth_cells,21132
-louvar_sch,timed_endpoints,24528
-louvar_sch,wire_length_um,377239
+louvar_sch,power_mw,198.611
+louvar_sch,setup_slack_ns,0.119583
+louvar_sch,synth_cells,21280
+louvar_sch,timed_endpoints,24526
+louvar_sch,wire_length_um,380865
 louvar_sch_eco,bench_cycles,2311
 louvar_sch_eco,bench_latency_cycles,34
 louvar_sch_eco,bench_plane_gbps,435.37
