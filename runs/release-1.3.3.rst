@@ -13,9 +13,10 @@ folder linked under /var/cache, at four threads (``THREADS=4``)::
     make handoff-check
     make handoff-check-fault
 
-Each make ran alone in the build folder. Beside the run, sign-off's DRC alone ran once more on
-the clone's top with ``--seed 1``, into a folder of its own, and after the run the routing
-margin and the hold-buffer groups were measured on the clone's build.
+Each make ran alone in the build folder. Beside the run, reading the clone's build and writing
+into folders of their own, sign-off's DRC alone ran once more on the top with ``--seed 1``
+(06:42 to 07:33, beside the hand-off and both sign-offs) and the hold-buffer groups were
+measured (during the top's sign-off); the routing margin was measured after the run.
 
 =============================================  ========  ========  ==========
 Stage                                          start     end       minutes
@@ -30,7 +31,6 @@ read-back fault (make handoff-check-fault)     08:53:07  08:54:18  1.2
 =============================================  ========  ========  ==========
 
 The ends of the two sign-offs are their reports' times; the other times are the run script's.
-The sign-off with ``--seed 1`` ran beside the top's sign-off and own checks.
 
 The faults
 ----------
@@ -216,3 +216,9 @@ The kit's whole DRC deck was not run over the whole die: sign-off reads sampled 
 its own seed and with ``--seed 1``), the supply-cut check of the grid stage covers the
 enclosures of V3 to V8 of the supply nets, and the short-edge check covers rules S.2 to S.5.
 Corner-to-corner spacing (rule S.6) is left to the deck. The hold-buffer rise was not mended.
+
+The top's synthesis waits for the port group's views but is not redone when their content
+changes. The project's own build of the mends showed it: its top was synthesized from the
+views of the first trial (taller pads without keep-outs) and differs from the release's top
+(final DEF MD5 ``4e91cb86`` against ``3be62e3d``; 3,165 hold buffers). A build from an empty
+folder, as the release run and CI make, is not affected.
