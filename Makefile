@@ -173,6 +173,8 @@ ci:
 	$(MAKE) check-clock-gates-copy-fault-top
 	$(MAKE) check-short-edges-fault
 	$(MAKE) check-short-edges
+	$(MAKE) check-hold-buffers-fault
+	$(MAKE) check-hold-buffers
 	$(SIGNOFF) run signoff/louvar_sch.toml -j $(THREADS) --only equiv --out $(CI_OUT)/equiv_louvar_sch
 
 # A release records its figures with SIGNOFF_FLAGS=--record.

@@ -5,7 +5,8 @@
         check-reset-x check-reset-x-fault check-scan check-scan-fault check-vdda check-vdda-fault \
         check-keepout-final check-keepout-final-fault check-clock-gates-final check-clock-gates-final-fault \
         check-power-sources check-power-sources-fault check-reset-x-netlist check-reset-x-netlist-fault \
-        check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault check-short-edges check-short-edges-fault
+        check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault check-short-edges check-short-edges-fault \
+        check-hold-buffers check-hold-buffers-fault
 
 # Final layout of the top, which the checks and the hand-off read, and its sign-off run
 FINAL_TOP := $(TOP)
@@ -29,7 +30,8 @@ own-checks:
 	    check-reset-x-axi-fault check-axi-powerup check-axi-powerup-fault \
 	    check-scan check-scan-fault check-vdda check-vdda-fault check-keepout-final check-keepout-final-fault \
 	    check-clock-gates-final check-clock-gates-final-fault check-power-sources check-power-sources-fault \
-	    check-reset-x-netlist check-reset-x-netlist-fault check-short-edges check-short-edges-fault; do \
+	    check-reset-x-netlist check-reset-x-netlist-fault check-short-edges check-short-edges-fault \
+	    check-hold-buffers check-hold-buffers-fault; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -443,3 +445,34 @@ check-short-edges-fault:
 	$(PYTHON) scripts/short_edge_gaps.py --gds $(SHORT_EDGES)/no_m3.gds > $(SHORT_EDGES)/no_m3.log; \
 	  test $$? -eq 2 || { cat $(SHORT_EDGES)/no_m3.log; echo "a layout without M3 did not stop the check"; exit 1; }
 	echo "CHECK SHORT EDGES FAULT PASS: 18 gaps 1 nm short fail, the same gaps at their values pass, a missing layer stops the check"
+
+# Hold buffers
+# Cells whose names begin with hold, as the hold repair names its buffers, in each level's final
+# DEF. The top may hold 2,500 and the port group fewer than 2,825.
+HOLD_BUFFERS := $(CHECKS_DIR)/hold_buffers
+TOP_HOLD_BUFFERS_MAX := 2500
+PG_HOLD_BUFFERS_MAX := 2824
+
+check-hold-buffers: $(PG)/7_final.def $(FINAL_TOP)/7_final.def
+	status=0; \
+	$(PYTHON) scripts/hold_buffers.py --def $(PG)/7_final.def --level louvar_pg --max $(PG_HOLD_BUFFERS_MAX) || status=1; \
+	$(PYTHON) scripts/hold_buffers.py --def $(FINAL_TOP)/7_final.def --level $(TOP_NAME) --max $(TOP_HOLD_BUFFERS_MAX) || status=1; \
+	exit $$status
+
+# One buffer over the bar must fail, the bar itself must pass, and a DEF whose components don't
+# match their declared count, or that has none, can't be counted.
+check-hold-buffers-fault:
+	mkdir -p $(HOLD_BUFFERS)
+	$(PYTHON) tests/cases/hold_buffer_cases.py $(HOLD_BUFFERS)/over.def --count 2501
+	$(PYTHON) tests/cases/hold_buffer_cases.py $(HOLD_BUFFERS)/at.def --count 2500
+	$(PYTHON) tests/cases/hold_buffer_cases.py $(HOLD_BUFFERS)/miscounted.def --count 2500 --declared 2600
+	$(PYTHON) tests/cases/hold_buffer_cases.py $(HOLD_BUFFERS)/empty.def --count 2500 --no-components
+	$(PYTHON) scripts/hold_buffers.py --def $(HOLD_BUFFERS)/over.def --level over --max 2500; \
+	  test $$? -eq 1 || { echo "2,501 hold buffers did not fail"; exit 1; }
+	$(PYTHON) scripts/hold_buffers.py --def $(HOLD_BUFFERS)/at.def --level at --max 2500 \
+	  || { echo "2,500 hold buffers failed"; exit 1; }
+	for case in miscounted empty; do \
+	  $(PYTHON) scripts/hold_buffers.py --def $(HOLD_BUFFERS)/$$case.def --level $$case --max 2500; \
+	  test $$? -eq 2 || { echo "the $$case DEF did not stop the count"; exit 1; }; \
+	done
+	echo "CHECK HOLD BUFFERS FAULT PASS: 2,501 fail, 2,500 pass, a miscounted or empty section stops the count"
