@@ -36,10 +36,10 @@ $divider_clock connect [sta::sta_to_db_net $root_net]
 # Register file clocks
 # The tree puts each register file clock pin on a leaf of its own, hung on the branch that also
 # clocks the egress registers writing the file, so the file's 50 ps hold sees those registers'
-# clock plus a few picoseconds, and nearly every input needed hold cells. Each such leaf is hung
-# register_file_lift levels higher, above its branch buffers, so that the file is clocked about
-# that many buffer delays ahead of the registers that write it.
-set moved 0
+# clock plus a few picoseconds, and nearly every input needed hold cells. Each such leaf is later
+# hung from a net up to register_file_lift levels higher, so that the file is clocked ahead of
+# the registers that write it. Here the nets above each leaf are collected, up to the first cell
+# that is no clock buffer, so that no file is hung above a clock gate or the clock muxes.
 set lifted {}
 foreach file [instances_of $register_file_master] {
     set leaves {}
@@ -61,14 +61,10 @@ foreach file [instances_of $register_file_master] {
         set nets [list $net]
         for {set level 0} {$level < $register_file_lift} {incr level} {
             set branch [[$net getFirstOutput] getInst]
-            if {![string match BUF* [[$branch getMaster] getName]]} {
-                error "cts: [$leaf_cell getName] hangs below [$branch getName], which is no clock buffer"
-            }
+            if {![string match BUF* [[$branch getMaster] getName]]} break
             set net [[$branch findITerm A] getNet]
             lappend nets $net
         }
-        $leaf_input disconnect
-        $leaf_input connect $net
         set clock_pins {}
         foreach iterm [[$leaf getNet] getITerms] {
             if {[$iterm getInst] eq $file} {
@@ -77,10 +73,8 @@ foreach file [instances_of $register_file_master] {
             }
         }
         lappend lifted [list $leaf_input $nets $clock_pins]
-        incr moved
     }
 }
-puts "cts: $moved register file leaves hung $register_file_lift levels higher"
 
 # Divider path flavour
 # clk_axi passes the divider flop, an inverter and the mux gate. In the regular flavour these slow
@@ -106,9 +100,9 @@ flow_hook after_sdc
 estimate_parasitics -placement
 
 # Register file lead
-# Two levels up, a file can stand so far ahead of the top's latest register that the pair breaks
-# the plane's skew limit. A file more than register_file_skew ahead of it on placement estimates
-# is hung one level lower again, until it is within that or back on its own branch.
+# A file hung high can stand so far ahead of the top's latest register that the pair breaks the
+# plane's skew limit, so each leaf takes the earliest of its steps that keeps its file within
+# register_file_skew of that register on placement estimates.
 proc latest_top_register {} {
     set latest 0.0
     foreach pin [all_registers -clock clk_core -clock_pins] {
@@ -134,21 +128,120 @@ proc earliest_pin {pins} {
     return $earliest
 }
 
-set lowered 0
-foreach record $lifted {
-    lassign $record leaf_input nets clock_pins
-    set level [expr {[llength $nets] - 1}]
-    while {$level > 0 && [latest_top_register] - [earliest_pin $clock_pins] > $register_file_skew} {
-        incr level -1
-        $leaf_input disconnect
-        $leaf_input connect [lindex $nets $level]
-        estimate_parasitics -placement
-        incr lowered
-    }
-    puts [format "cts: %s hung %d levels up, %.1f ps ahead of the latest top register" \
-        [get_full_name [lindex $clock_pins 0]] $level [expr {[latest_top_register] - [earliest_pin $clock_pins]}]]
+proc file_lead {record} {
+    expr {[latest_top_register] - [earliest_pin [lindex $record 2]]}
 }
-puts "cts: $lowered register file leaf levels given back for the skew limit"
+
+# A leaf's steps, from the earliest clock down, are each level from the highest, through one to
+# register_file_delays delay buffers, and last the leaf's own branch. Levels are a whole buffer
+# stage apart, up to 60 ps at the top's upper levels, and the delay buffers fill the gaps. The
+# first buffer stands beside the driver of the level's net and drives the wire to the file, since
+# that wire on the net itself would make every register under the net later.
+proc file_steps {record} {
+    set steps {}
+    for {set level [expr {[llength [lindex $record 1]] - 1}]} {$level > 0} {incr level -1} {
+        for {set delays 1} {$delays <= $::register_file_delays} {incr delays} {
+            lappend steps [list $level $delays]
+        }
+    }
+    lappend steps {0 0}
+    return $steps
+}
+
+proc hang_file {record step} {
+    lassign $record leaf_input nets
+    lassign $step level delays
+    set block [ord::get_db_block]
+    set net [$leaf_input getNet]
+    while {[string match file_clock_delay* [[[$net getFirstOutput] getInst] getName]]} {
+        set buffer [[$net getFirstOutput] getInst]
+        set upper [[$buffer findITerm A] getNet]
+        $leaf_input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+    $leaf_input disconnect
+    set net [lindex $nets $level]
+    set master [[ord::get_db] findMaster $::clock_delay_buffer]
+    for {set index 0} {$index < $delays} {incr index} {
+        if {$index == 0} {
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        } else {
+            lassign [[$leaf_input getInst] getLocation] x y
+        }
+        set rule [$net getNonDefaultRule]
+        set buffer [odb::dbInst_create $block $master file_clock_delay_$::file_delay_count]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block file_clock_$::file_delay_count]
+        incr ::file_delay_count
+        $net setSigType CLOCK
+        if {$rule ne "NULL"} {
+            $net setNonDefaultRule $rule
+        }
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    $leaf_input connect $net
+    estimate_parasitics -placement
+}
+
+# Each leaf's step is settled in passes, because moving one leaf changes the load, and so the
+# arrival, of every sink under the nets it leaves and joins. A pass first moves every file that
+# stands too far ahead down its steps, then tries each leaf one step up again, the least ahead
+# first, and keeps the move only if that file stays within the limit. The last pass only moves
+# down.
+set file_delay_count 0
+set positions {}
+foreach record $lifted {
+    hang_file $record [lindex [file_steps $record] 0]
+    lappend positions 0
+}
+set lowered 0
+set raised 0
+for {set pass 1} {$pass <= $register_file_passes} {incr pass} {
+    set changed 0
+    foreach record $lifted index [lsearch -all $lifted *] {
+        set steps [file_steps $record]
+        set position [lindex $positions $index]
+        while {$position < [llength $steps] - 1 && [file_lead $record] > $register_file_skew} {
+            incr position
+            hang_file $record [lindex $steps $position]
+            incr lowered
+            incr changed
+        }
+        lset positions $index $position
+    }
+    if {$pass == $register_file_passes} break
+    set order {}
+    foreach record $lifted index [lsearch -all $lifted *] {
+        if {[lindex $positions $index] > 0} {
+            lappend order [list $index [file_lead $record]]
+        }
+    }
+    foreach item [lsort -real -index 1 $order] {
+        set index [lindex $item 0]
+        set record [lindex $lifted $index]
+        set steps [file_steps $record]
+        set position [lindex $positions $index]
+        hang_file $record [lindex $steps [expr {$position - 1}]]
+        if {[file_lead $record] > $register_file_skew} {
+            hang_file $record [lindex $steps $position]
+        } else {
+            lset positions $index [expr {$position - 1}]
+            incr raised
+            incr changed
+        }
+    }
+    if {!$changed} break
+}
+foreach record $lifted position $positions {
+    lassign [lindex [file_steps $record] $position] level delays
+    puts [format "cts: %s hung %d levels up through %d delay buffers, %.1f ps ahead of the latest top register" \
+        [get_full_name [lindex $record 2 0]] $level $delays [file_lead $record]]
+}
+puts "cts: register file leaves settled in $pass passes, $lowered steps down and $raised up"
 
 # clk_axi delay
 # From the root, clk_axi would reach its registers well before clk_core reaches its own, and every

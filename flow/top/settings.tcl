@@ -73,11 +73,14 @@ set clock_max_skew 25
 # that each copy drives one cluster; groups are not split below twice the least gated set.
 set clock_gate_span 40.0
 set clock_gate_min_sinks 4
-# Levels of the tree by which each register file's leaf is hung higher than the tree builder put it
-set register_file_lift 2
+# Levels above each register file's leaf from which the clock tree stage may hang it, the delay
+# buffers that may stand between, and the passes that settle the leaves
+set register_file_lift 3
+set register_file_delays 4
+set register_file_passes 4
 # How far a lifted file may stand ahead of the top's latest register on placement estimates. The
-# flat skew limit is 100 ps, and extraction moved this span by up to 7 ps either way (79.2 ps here
-# and 83.3 ps flat in top-32, 111.3 and 104.5 ps in top-33).
+# flat skew limit is 100 ps, and extraction widened this span by up to 10 ps (81.5 ps here and
+# 91.3 ps flat in top-36).
 set register_file_skew 85
 
 # Routing
