@@ -148,3 +148,8 @@ pg-10,louvar_pg,finish,169.6,0,11.4,0,0,8914,18935,"pg-09's placement and clock 
 top-35,louvar_sch,finish,44.9,0,5.2,0,0,,,"top-34's flow on pg-10 with the supply pads on M3 drawn 38 nm tall and kept 25 nm from tips while routing, and the V5 cut at (573.708, 154.257) um enclosed by M5 and M6; router's figures at finish (SS setup, on a recovery path; FF hold); no overflow; no gap at a short edge"
 release-1.3.3,louvar_pg,sign-off,169.6,0,11.4,0,0,3296,18935,"SIGNOFF PASS: 28 checks with the lock; pg-10 rebuilt from a fresh clone at 9722e51, equal to the project's build; 22.51 mW; no gap at a short edge"
 release-1.3.3,louvar_sch,sign-off,119.6,0,9.1,0,0,5020,39793,"SIGNOFF PASS: 29 checks with the lock; top-35 built from a fresh clone at 9722e51; DRC also passes with --seed 1; IR VDD 1.51% VSS 2.36%; 198.61 mW; 4,092 hold buffers; no gap at a short edge"
+top-36a,louvar_sch,finish,,,,0,,,,"trial on top-35's placement: register file leaves settled in passes, hung straight on the nets up to two levels; 3,500 hold buffers (1,544 at the register files); router's figures not kept"
+top-36b,louvar_sch,route,,,,1,,,,"trial on top-35's placement: as top-36a with delay buffers beside the leaves; global route after repair left 1 gcell over at (304.4, 172.1) um, so routing stopped"
+top-36c,louvar_sch,finish,,,,0,,,,"trial on top-35's placement: up to three levels, the first delay buffer beside the driver of the level's net; 2,174 hold buffers; the flat clock check failed because the new nets had their buffers' names and the joined SPEF lost their loads; router's figures not kept"
+top-36d,louvar_sch,finish,48.3,0,5.1,0,,,,"trial on top-35's placement: top-36c with the nets named apart and given the upper net's routing rule; 2,196 hold buffers; flat skew 92.4 ps; router's figures at finish (SS setup; FF hold)"
+top-36,louvar_sch,finish,67.1,0,5.2,0,0,,,"top-35's flow with the register file leaves settled in passes behind delay buffers, up to three levels up (commit 24d9831); 2,233 hold buffers; flat skew 91.3 ps; router's figures at finish (SS setup; FF hold); no overflow"
