@@ -513,3 +513,29 @@ They were not compared file by file with release 1.3.2's. The PLL's views are th
 1.3.2. The figures that the sections above give for release 1.2.1 were not measured again; the
 top's static drop in release 1.3.3 is 1.51% on ``VDD``, 2.36% on ``VSS`` and 1.40% on ``VDDA``,
 and the plane's power at TT on the workload 198.61 mW.
+
+Release 1.3.4
+=============
+
+Release 1.3.4 keeps the ports, registers, constraints and ``ID`` (0x4C53_4302) of release
+1.3.3, and the port group's layout. Only the top was laid out again: its clock tree hangs the
+register files' clocks higher, behind delay buffers, so that the files are clocked ahead of the
+egress registers that write them, and the top holds fewer hold buffers (run record "Release
+1.3.4").
+
+An integrator must take these views of release 1.3.4 again:
+
+* the top's GDS, final netlist and SPEF, and the joined SPEF of the plane at each corner
+* the Liberty views of ``louvar_sch`` at each corner
+* the top's stand-alone SDC of each mode, whose port budgets name another reference register
+* the manifest
+
+These stay as in release 1.3.3, as the release run found them:
+
+* every view of ``louvar_pg``: its LEF, netlist and Liberty files are the same, and its GDS,
+  SPEF and SDC differ only in their date stamps
+* the top's LEF and black-box stub, byte for byte
+* the PLL's views, byte for byte
+
+The top's static drop in release 1.3.4 is 1.50% on ``VDD``, 2.36% on ``VSS`` and 1.40% on
+``VDDA``, and the plane's power at TT on the workload 198.55 mW.

@@ -615,16 +615,21 @@ cells (``HB1xp67`` to ``HB4xp67``), which are kept out of every other repair,
 and only ends under the stage's margin are padded. At the top that is 3 ps in
 the clock tree stage, 2 ps on global routes, where each added cell lands in the
 band's lowest rows, and 5 ps in the ECO on extracted wires. The port group pads
-to 6 ps in its clock tree and routing stages. Each register file's leaf hangs
-two levels above its branch buffers, so that the file is clocked about two
-buffer delays before the egress registers that write it, and the scan chains of
-the port group are stitched again by clock leaf once its tree is built. With strong buffers alone the repair overshot
+to 6 ps in its clock tree and routing stages. The clock tree stage hangs each
+register file's leaf from a net up to three levels above it, through one to
+four delay buffers, the first of them beside that net's driver. Each leaf takes
+the highest of these steps that keeps its file within 85 ps of the top's latest
+register on placement estimates, and the steps of all 32 leaves are settled
+together in up to four passes. The files are then clocked ahead of the egress
+registers that write them (by 26 to 70 ps at SS in top-36, run record "top-36").
+The scan chains of the port group are stitched again by clock leaf once its
+tree is built. With strong buffers alone the repair overshot
 the small hold need at the register file inputs many times over (run record
 "top-20 and top-21"), and a repair that also padded ends above the margin added
 6,739 delay cells in one ECO (run record "top-22 to top-24"). Top-24 has 4,694
-hold buffers, top-28 2,221 and top-30 2,319, and the port group 2,825 in pg-07
-and 1,151 in pg-09 (run records "pg-08, pg-09 and top-25 to top-28" and
-"Release 1.2.1").
+hold buffers, top-28 2,221, top-30 2,319 and top-36 2,233, and the port group
+2,825 in pg-07 and 1,150 in pg-10 (run records "pg-08, pg-09 and top-25 to
+top-28", "Release 1.2.1" and "top-36").
 
 .. table:: Clock arrival from ``u_pll/clk_out`` at SS, flat check of top-24
 

@@ -149,3 +149,21 @@ plane          118,000   87,112      103,445          114,531      4 x pg + top
 The first-placement total is 12.3% under the plan. The top's final count is 804 over top-34's,
 although it holds 2,031 more hold buffers (4,092 against 2,061); the fall of the other cells was not
 traced.
+
+Release 1.3.4 (pg-10 and top-36)
+--------------------------------
+
+The top laid out again with the new register file lead step on top-35's placement (run record
+"top-36"); the port group is unchanged. Counted as above:
+
+=============  ========  ==========  ===============  ===========  ================
+Level          Estimate  Synthesis   First placement  Final        Run
+=============  ========  ==========  ===============  ===========  ================
+louvar_pg      25,000    16,458      17,651           18,938       pg-10
+louvar_sch     18,000    21,280      32,841           36,937       top-36
+plane          118,000   87,112      103,445          112,689      4 x pg + top
+=============  ========  ==========  ===============  ===========  ================
+
+The first-placement total is 12.3% under the plan, as in release 1.3.3. The top's final count
+is 1,842 under top-35's; 1,859 hold buffers fewer and 40 delay buffers of the clock tree more
+account for 1,819 of that, and the rest was not traced.

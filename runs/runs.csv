@@ -153,3 +153,5 @@ top-36b,louvar_sch,route,,,,1,,,,"trial on top-35's placement: as top-36a with d
 top-36c,louvar_sch,finish,,,,0,,,,"trial on top-35's placement: up to three levels, the first delay buffer beside the driver of the level's net; 2,174 hold buffers; the flat clock check failed because the new nets had their buffers' names and the joined SPEF lost their loads; router's figures not kept"
 top-36d,louvar_sch,finish,48.3,0,5.1,0,,,,"trial on top-35's placement: top-36c with the nets named apart and given the upper net's routing rule; 2,196 hold buffers; flat skew 92.4 ps; router's figures at finish (SS setup; FF hold)"
 top-36,louvar_sch,finish,67.1,0,5.2,0,0,,,"top-35's flow with the register file leaves settled in passes behind delay buffers, up to three levels up (commit 24d9831); 2,233 hold buffers; flat skew 91.3 ps; router's figures at finish (SS setup; FF hold); no overflow"
+release-1.3.4,louvar_pg,sign-off,169.6,0,11.4,0,0,3296,18935,"SIGNOFF PASS: 28 checks with the lock; pg-10 rebuilt from a fresh clone at c01a2fa, equal to release 1.3.3's; 22.51 mW; 1,150 hold buffers"
+release-1.3.4,louvar_sch,sign-off,155.1,0,1.5,0,0,4858,37951,"SIGNOFF PASS: 29 checks with the lock; top-36 built from a fresh clone at c01a2fa, equal to the project's build; least hold +1.5 ps at FF in shift (+9.2 ps in func); DRC also passes with --seed 1; IR VDD 1.50% VSS 2.36%; 198.55 mW; 2,233 hold buffers; flat skew 91.3 ps"

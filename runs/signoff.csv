@@ -23,19 +23,19 @@ louvar_sch,bench_plane_gbps,435.37
 louvar_sch,bench_uniform_gbps,410.43
 louvar_sch,bench_window_end_ns,3391.8
 louvar_sch,bench_window_start_ns,1886.5
-louvar_sch,cell_area_um2,5019.72
+louvar_sch,cell_area_um2,4858.41
 louvar_sch,core_area_um2,128877
 louvar_sch,die_area_um2,132480
 louvar_sch,excepted_endpoints,3107
 louvar_sch,exceptions,24
-louvar_sch,hold_slack_ns,0.009075
+louvar_sch,hold_slack_ns,0.00147
 louvar_sch,max_delays_ns,16.528
 louvar_sch,period_ns,10
-louvar_sch,power_mw,198.611
-louvar_sch,setup_slack_ns,0.119583
+louvar_sch,power_mw,198.552
+louvar_sch,setup_slack_ns,0.155112
 louvar_sch,synth_cells,21280
 louvar_sch,timed_endpoints,24526
-louvar_sch,wire_length_um,380865
+louvar_sch,wire_length_um,385232
 louvar_sch_eco,bench_cycles,2311
 louvar_sch_eco,bench_latency_cycles,34
 louvar_sch_eco,bench_plane_gbps,435.37
